@@ -1,0 +1,36 @@
+# Compressor slice partition (six identical instances), from the specification
+kind = "block"
+kit = "asap7"
+cells = 90000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram7_64x256 = 6.0
+
+[timing]
+max_delay_ns = 0.740
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.740
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]

@@ -1,0 +1,80 @@
+# Engine top with its spine, from the specification
+kind = "block"
+kit = "asap7"
+cells = 70000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 0.740
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.740
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.port]]
+name = "axi*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_compress_gbps"
+min = 518.0
+
+[[goal]]
+figure = "bench_expand_gbps"
+min = 518.0
