@@ -1,0 +1,227 @@
+Hessonite-CE design review
+==========================
+
+The plan was reviewed against the requirements before any design work, and
+once more after the first round of fixes. Each fault below was shown with a
+concrete failing case, and *Hessonite-CE plan* and *Hessonite-CE interface*
+were changed as the fix column says. The rows R1 to R13 come from the first
+review and S1 to S5 from the second.
+
+The column "covered by" names the testbench run (``+test=NAME``) or the
+layout run that must show the fault fixed. The status column says whether
+that has been done. A row stays "planned" until its run has been made and has
+passed. When you rename a run or move a check to another one, change its row
+here too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - With every clock gate at the root, a register under slice 5's 630 ps
+       of insertion misses the gate enable deadline of 723 ps by about
+       370 ps, and ``desc_valid``, which arrives 400 ps after the mean clock,
+       cannot open the spine gate in time.
+     - Each slice gate and spine segment gate sits at the ungated trunk's
+       tap above its slice, with its enable registered beside it on the
+       trunk clock.
+     - placed and routed timing at SS, top and flat, of every clock-gating
+       check
+     - planned
+   * - R2
+     - high
+     - At idle a ``desc_ready`` frozen at 1 accepts a descriptor that no
+       edge captures, and a slice whose gate closes with ``tdone_valid`` high
+       reports the same tile on every later top edge.
+     - Port stages on ungated branches. A ready output of a gated block is 0
+       while its gate is closed, and a waiting tile done holds the slice
+       gate open.
+     - ``+test=ring`` and ``+test=random`` from a fully idle engine, with the
+       assertion that no handshake completes behind a closed gate in every
+       run
+     - planned
+   * - R3
+     - high
+     - Compress of tile T then expand of T in one slice, without a fence.
+       The expand looks up the cache around the compress's cache write and
+       reads the tile before the write response, so it decodes one version
+       of the data with the other's codes.
+     - ``tile_ctrl`` holds the expand's look-up until after that compress's
+       cache write, and its read burst until that compress's last write
+       response.
+     - ``+test=ordering`` with delayed write responses, checked against the
+       model
+     - planned
+   * - R4
+     - high
+     - A ring reset alone clears ``TABLE_BASE`` under a running compress,
+       so its table entries land at 16*T. A core reset alone lets a
+       descriptor taken in the next cycle run with ``TABLE_BASE`` = 0.
+     - Each descriptor takes a core copy of ``ENABLE`` and ``TABLE_BASE`` at
+       decode. A ring reset alone clears only the ring side, and
+       ``desc_ready`` stays low after a core reset until the copies are
+       loaded again.
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``,
+       in mid-traffic and in the first cycle after the reset, at the minimum
+       length
+     - planned
+   * - R5
+     - high
+     - The ring has no ready, so bytes sent in the two ring cycles after
+       ``ring_rst_n`` rises are lost and later frames misalign. A write to a
+       slice whose core is in reset is lost without notice.
+     - ``ring_in_ready`` at the top, low while any node is in reset or in
+       its synchronizer delay, and status 2 (not taken) for a write to core
+       logic in reset.
+     - ``+test=ring`` and ``+test=reset_ring``, with ring traffic during and
+       right after each reset
+     - planned
+   * - R6
+     - high
+     - An expand of uncached tiles needs a table read and then a data read
+       per tile. With two read slots and 50 cycles of L2 latency it reaches
+       only about 415 GB/s.
+     - Entries of queued expand tiles are read ahead on slots of their own,
+       miss fills allocate, and full rate holds up to 100 cycles of read
+       latency.
+     - ``+test=expand_miss`` after an invalidate at 100 cycles of memory
+       latency, measuring throughput
+     - planned
+   * - R7
+     - high
+     - After the other engine rewrites a table, an invalidate written over
+       the ring waits in a gated slice or in its synchronizer while the next
+       expand hits the stale entry and writes wrong lines with good status.
+     - An invalidate bit in the descriptor, applied by all six slices before
+       any later look-up, and ``ring_wake`` to hold a slice gate open for a
+       pending crossing.
+     - ``+test=expand_miss``, changing a cached table behind the engine and
+       expanding with and without the invalidate bit
+     - planned
+   * - R8
+     - high
+     - An incompressible compress tile needs 64 data beats and one table
+       beat in 64 cycles, so the engine moves 510 GB/s. An expand that
+       misses on such tiles reads 65 beats.
+     - The table beat takes a spare write cycle, which every tile of 63
+       beats or fewer leaves, on its own slots. The 64/65 rate that one
+       512-bit port allows is stated in *Hessonite-CE interface*.
+     - ``+test=workload`` on tiles of 63 beats or fewer against 518 GB/s,
+       and ``+test=incompressible``, whose rate is printed and listed
+     - planned
+   * - R9
+     - high
+     - Eight 8-byte lines in one read beat put line 7's first write beat at
+       least 16 cycles after that beat, and unpaced reads of 2:1 data let the
+       latency grow by a cycle per line.
+     - Read data is taken only as write data can take the lines, and
+       *Hessonite-CE interface* defines the latency for lines that share a
+       beat and for zero lines.
+     - ``+test=latency`` with lines sharing one beat, and the latency
+       assertion on every expanded line in every run
+     - planned
+   * - R10
+     - high
+     - The slice SRAMs alone draw 1.2 W/mm2. A grid up to M9 fed at one point
+       per bump at 50 um measured about 2.2% at that density, the whole top
+       share before any cell current.
+     - The limit is split 0.5% in the slice and 2.5% in the top, and the top
+       feeds M9 at bumps of at most 50 um pitch per rail over each pad's
+       area.
+     - signoff ir at both levels and the project's IR-sum script
+     - planned
+   * - R11
+     - medium
+     - A two-line buffer is refilled by line k+2 in the cycles in which
+       ``delta_fit`` tests line k, and the packer gathers line k two cycles
+       later.
+     - The line storage depth follows from the pipeline, about four lines,
+       and its flip-flops count in the slice area before the outline is
+       fixed.
+     - ``+test=random`` and ``+test=encodings`` at full rate, every line
+       checked against the model
+     - planned
+   * - R12
+     - medium
+     - A compress tile followed by an expand tile in one slice holds read
+       data while the compress drain uses write data, about 44 cycles a
+       pair.
+     - More tiles in flight (now eight, see S4), and write data goes to a
+       running expand before a compress drain. The one drain at a change of
+       kind is stated.
+     - ``+test=workload`` alternating compress and expand descriptors, with
+       its rate printed
+     - planned
+   * - R13
+     - medium
+     - With the ECO keyed on the entry alone, an expand of T = 60 that meets
+       a compress allocating T = 1596 in the same entry in one cycle takes
+       tile 1596's codes.
+     - The bypass decides hit or miss on the whole local tile index being
+       written.
+     - ``+test=ordering`` on the ECO patch, with T and T + 1536 meeting in
+       one cycle
+     - planned
+   * - S1
+     - high
+     - An AXI output launched under the full clock insertion delay (about
+       630 ps at SS) cannot meet an output delay of 300 ps counted from the
+       ideal clock at the top's port.
+     - The clock arrival at each AXI port is defined per corner, and the six
+       slices are balanced to it. The SDC uses it as the boundary latency,
+       so port budgets count from the mean arrival at the port registers,
+       and *Hessonite-CE integration notes* states it for the chip team.
+     - placed and routed timing at SS, top and flat, with the measured
+       arrival entered in *Hessonite-CE integration notes*
+     - planned
+   * - S2
+     - high
+     - An expand of T waits in the queue after its look-up, and a later
+       look-up of T + 1536 refills the same direct-mapped entry, so T is
+       decoded with the other tile's codes.
+     - All 128 code bits are captured at the look-up together with the size
+       sum and carried with the tile.
+     - ``+test=expand_miss`` with T and T + 1536 queued back to back
+     - planned
+   * - S3
+     - high
+     - A ring reset alone in the middle of a register crossing can let the
+       core capture a changing ``TABLE_BASE``, or leave the acknowledge
+       high in a slice whose gate then closes, so the next crossing hangs.
+     - The crossing data registers are excluded from the ring reset, the
+       slice gates are held open for the whole ring reset, and its minimum
+       length (16 ``ring_clk`` cycles) covers the core capture and the
+       acknowledge's return to idle.
+     - ``+test=reset_ring`` and ``+test=reset_both`` at the minimum length,
+       with the reset started in each cycle of a crossing
+     - planned
+   * - S4
+     - high
+     - With three tiles in flight, 100 cycles of read latency and the wait
+       for write responses, a slice idles between tiles and misses full
+       rate.
+     - The in-flight limit is sized from the whole tile lifetime (about 340
+       cycles, eight tiles), and the supported write-response latency of
+       100 cycles is stated.
+     - ``+test=workload`` at 100 cycles of read latency and 100 cycles of
+       write-response latency
+     - planned
+   * - S5
+     - high
+     - An expand whose destination range overlaps its source range writes
+       expanded lines over packed data that its own tile or a later tile
+       has not read yet, because read data is paced by write data and the
+       tiles run in several slices at once.
+     - A descriptor whose source and destination ranges overlap is rejected
+       with status 4 before any memory access. A compress with S = D stays
+       allowed.
+     - ``+test=errors``, with every rejection case and an unchanged memory
+       afterwards
+     - planned
