@@ -1,0 +1,65 @@
+# Equivalence job for eqcheck, written by gatesyn
+
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+
+set eq_dir $::env(EQ_DIR)
+set input_dir $eq_dir/in
+file mkdir $input_dir
+set_thread_count $::env(THREADS)
+
+# Reference from the RTL, with the macros as boxes
+set libraries [kit_liberty $vt_flavors SS]
+foreach file $libraries { read_liberty $file }
+foreach file [macro_liberty $macros] { read_liberty $file }
+set channel [open $::env(SYNTH_FILES)]
+set rtl_files [split [string trim [read $channel]] "\n"]
+close $channel
+read_rtl -top $block_name {*}$rtl_files
+write_reference -findings $input_dir/ref.findings $input_dir/ref.v
+
+# Netlist and the hints of the same synthesis run
+file copy -force $build_dir/1_synth.v $input_dir/net.v
+file copy -force $build_dir/synth/hints $input_dir/hints
+
+# An x or undriven net in the RTL may take any value in the netlist
+set golden_x free
+set channel [open $input_dir/ref.findings]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
+    set golden_x dont_care
+  }
+}
+close $channel
+
+# Keys that the hints ask for, such as clock_gates for inferred gates
+set needed {}
+set channel [open $input_dir/hints/hints.lec]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^# the job needs (\S+): (.*)$} $line -> key value]} {
+    lappend needed "$key: $value"
+  }
+}
+close $channel
+
+# Both clocks are listed, so the pulse guard is off and crossings go unchecked
+set quoted [lmap file [concat $libraries [macro_liberty $macros]] {format "'%s'" $file}]
+set channel [open $eq_dir/job.yaml w]
+puts $channel "input_paths:"
+puts $channel "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $channel "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $channel "verilog_design1_top: '$block_name'"
+puts $channel "verilog_design2_top: '$block_name'"
+puts $channel "liberty_files: \[[join $quoted {, }]\]"
+puts $channel "mode: replace"
+puts $channel "golden_x: $golden_x"
+puts $channel "coarse_cells: true"
+puts $channel "clock: \['clk', '$scan_ring_clock'\]"
+puts $channel "control_rule: off"
+puts $channel "hints: \['in/hints'\]"
+puts $channel "threads: $::env(THREADS)"
+puts $channel "budget_wall_s: 3600"
+puts $channel "report_json: report.json"
+foreach line $needed { puts $channel $line }
+close $channel
+puts "eqcheck job: golden_x $golden_x, [llength $rtl_files] sources, from the hints: $needed"
