@@ -1,0 +1,41 @@
+# Placement stage
+
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+source flow/lib/scan.tcl
+set_thread_count $::env(THREADS)
+
+open_stage 2_floorplan SS
+read_constraints
+set_layers
+set_dont_use $layout_dont_use
+
+# First placement, by timing
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+stage_hook global_place
+
+# Stitch the chains by place and give the scan enable its tree
+stitch_scan_chains $build_dir/scan_chains.txt
+set enable_buffers [buffer_scan_enable]
+puts "place: $enable_buffers buffers in the scan enable tree"
+
+# Settle the new cells and repair slew, load and fanout
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+repair_design
+detailed_placement
+stage_hook detailed_place
+
+# Setup repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+hold_slvt_share
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage 3_place
+report_stage 3_place
+report_scan_enable $build_dir/reports/3_place.scan_enable.rpt
+stage_hook place_report

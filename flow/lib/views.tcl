@@ -1,0 +1,30 @@
+# Views of a block for the level above
+
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+set_thread_count $::env(THREADS)
+
+set part $::env(VIEW_PART)
+set source_stage $::env(VIEW_SOURCE)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Abstract, from the slow corner's session
+if {$part eq "lef"} {
+  open_stage $source_stage SS
+  write_abstract_lef -bloat_occupied_layers $views_dir/$block_name.lef
+  puts "views: wrote $views_dir/$block_name.lef"
+  exit
+}
+
+# Read the constraints without the driving cells, which name the slow
+# library and would count the clock port's driver into every arc of the model
+set ::env(SDC_WITHOUT_DRIVERS) 1
+
+# One corner in this session, so its model has its own clock-to-output
+open_stage $source_stage $part
+read_constraints
+estimate_parasitics -placement
+set cell_lib $views_dir/${block_name}_$part.lib
+write_timing_model -library_name ${block_name}_$part $cell_lib
+puts "views: wrote $cell_lib"
