@@ -73,7 +73,7 @@ Ring reset alone
 Every ring register returns to its reset value and every frame on the ring is
 lost. The core copies of ``ENABLE`` and ``TABLE_BASE`` keep their values,
 descriptors and tiles go on, and each descriptor finishes with the copies that
-it took at decode. A crossing that the reset interrupts either completes with
+it took when it was taken. A crossing that the reset interrupts either completes with
 the data of the write that started it or does not happen. The data held for a
 crossing is not cleared by the ring reset, so the core never captures a
 changing value. Every slice gate is held open during a ring reset, so the core
@@ -690,8 +690,8 @@ Top registers (hops 0)
      - 0
      - completions returned since the last core reset, wrapping
 
-Each descriptor takes the core copies of ``ENABLE`` and ``TABLE_BASE`` at
-decode, and all its tiles use that copy. A write to ``ENABLE`` or
+Each descriptor takes the core copies of ``ENABLE`` and ``TABLE_BASE`` in the
+cycle after it is taken, and all its tiles use that copy. A write to ``ENABLE`` or
 ``TABLE_BASE`` therefore applies to the descriptors taken after its crossing
 has completed. The front end sets the invalidate bit on the first descriptor
 after a change of ``TABLE_BASE``.
