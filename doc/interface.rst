@@ -383,8 +383,11 @@ status 2, and on a write response with status 3. The tile still completes
 every beat of its bursts. The data written by a tile that failed a read is
 undefined.
 
-The slice holds read data back with ``axi_rready`` only for an expand tile,
-whose read data is accepted no faster than its lines can go out as write data.
+The slice holds read data back with ``axi_rready`` for an expand tile, whose
+read data is accepted no faster than its lines can go out as write data. It
+holds back a compress tile's read data only while the tile buffer that the
+tile needs is still draining, which happens only when ``axi_wready`` has held
+back write data.
 
 South pin order
 ~~~~~~~~~~~~~~~
