@@ -386,8 +386,9 @@ undefined.
 The slice holds read data back with ``axi_rready`` for an expand tile, whose
 read data is accepted no faster than its lines can go out as write data. It
 holds back a compress tile's read data only while the tile buffer that the
-tile needs is still draining, which happens only when ``axi_wready`` has held
-back write data.
+tile needs is still draining. That happens when ``axi_wready`` has held back
+write data, when tiles of 64 packed beats need 65 write cycles, and while an
+expand tile takes the write channel ahead of a drain.
 
 South pin order
 ~~~~~~~~~~~~~~~
