@@ -60,8 +60,12 @@ Core reset alone
 
 All tiles, descriptors and completions in flight are dropped, and the AXI
 managers forget every outstanding transaction. The L2 slices share the core
-reset, so their outstanding transactions end too. ``desc_ready`` is low from
-the first cycle of the reset until the core copies of ``ENABLE`` and
+reset, so their outstanding transactions end too. The reset reaches the
+logic through a two-stage synchronizer, so the logic enters reset in the
+third ``clk`` cycle after ``rst_n`` falls. A descriptor or completion that
+moves in the first two cycles is dropped with the rest. ``desc_ready`` and
+``cpl_valid`` are low from the third cycle of the reset until the core copies
+of ``ENABLE`` and
 ``TABLE_BASE`` have been loaded again from the ring side, which takes at most
 64 ``clk`` cycles after ``rst_n`` rises plus 8 ``ring_clk`` cycles. Every slice
 gate is open during the reset. Ring traffic goes on, and a write to a core
@@ -78,7 +82,8 @@ the data of the write that started it or does not happen. The data held for a
 crossing is not cleared by the ring reset, so the core never captures a
 changing value. Every slice gate is held open during a ring reset, so the core
 side of an interrupted handshake returns to idle. ``ring_in_ready`` is low from
-the first cycle of the reset until every node is out of reset and past its
+the third ``ring_clk`` cycle of the reset, when the synchronized reset reaches
+the ring, until every node is out of reset and past its
 synchronizer delay, at most 24 ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 Top ports

@@ -263,7 +263,6 @@ module ce_top
   top_ring u_ring (
     .ring_clk         (ring_tree_clk),
     .ring_rst_n       (ring_reset_n),
-    .ring_rst_async_n (ring_rst_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_ready    (ring_in_ready),
     .ring_in_data     (ring_in_data),
@@ -286,7 +285,6 @@ module ce_top
   desc_queue u_desc (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .rst_async_n         (rst_n),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
@@ -332,7 +330,6 @@ module ce_top
   cpl_order u_cpl (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
-    .rst_async_n         (rst_n),
     .tap_rst_n           (tap_rst_n),
     .segment_clk         (segment_clk),
     .slice_enable        (slice_enable),

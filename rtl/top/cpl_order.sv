@@ -6,7 +6,6 @@ module cpl_order
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           rst_async_n,
   input  logic [SLICES-1:0]              tap_rst_n,
   input  logic [SLICES-1:0]              segment_clk,
   input  logic [SLICES-1:0]              slice_enable,
@@ -269,6 +268,6 @@ module cpl_order
     end
   end
 
-  assign cpl_valid = out_valid & rst_async_n;
+  assign cpl_valid = out_valid;
 
 endmodule

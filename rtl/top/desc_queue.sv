@@ -6,7 +6,6 @@ module desc_queue
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_async_n,
   input  logic               desc_valid,
   output logic               desc_ready,
   input  logic [127:0]       desc_data,
@@ -98,7 +97,7 @@ module desc_queue
     in_data <= desc_data;
   end
 
-  assign desc_ready = ready & rst_async_n;
+  assign desc_ready = ready;
 
   // Fields, with the reserved bits folded into one flag
   assign in_entry.opcode      = in_data[1:0];
@@ -277,6 +276,13 @@ module desc_queue
   assign alloc_count  = rejected ? '0 : current.count;
   assign alloc_status = bad_format ? ST_BAD_DESC : (overlapping ? ST_OVERLAP : ST_DONE);
 
-  assign in_flight = in_valid | ~fifo_empty | decode_busy | completions_pending;
+  // Register the busy flag, since the ring domain synchronizes it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else begin
+      in_flight <= in_valid | ~fifo_empty | decode_busy | completions_pending;
+    end
+  end
 
 endmodule

@@ -6,7 +6,6 @@ module top_ring
 (
   input  logic               ring_clk,
   input  logic               ring_rst_n,
-  input  logic               ring_rst_async_n,
   input  logic               ring_in_valid,
   output logic               ring_in_ready,
   input  logic [7:0]         ring_in_data,
@@ -74,9 +73,7 @@ module top_ring
     end
   end
 
-  // The port reset is ANDed in so that the ready falls in the first cycle of
-  // a ring reset, two cycles ahead of the synchronized reset
-  assign ring_in_ready = ready & ring_rst_async_n;
+  assign ring_in_ready = ready;
 
   // Port stages
   always_ff @(posedge ring_clk) begin
