@@ -1,0 +1,131 @@
+# Slice constraints, layout and functional mode
+
+# Clocks
+create_clock -name clk -period 740 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take twice the derate
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port drivers and loads
+# The slice's timing views are written from a copy without the driver line,
+# because a view counts the clock port's driver into every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port groups
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set command_inputs [get_ports {tcmd_valid tcmd_data* tdone_ready rst_n}]
+set command_outputs [get_ports {tcmd_ready tdone_data*}]
+set gate_outputs [get_ports {tdone_valid slice_busy}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+
+# Chain 15 holds the ring flops and chains 0 to 14 the core flops
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set ring_scan_in [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
+
+# Budgets count from the mean clock arrival at the slice's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Slice port budgets
+#
+# The AXI pins face the top's south ports across one band of port buffers, so
+# they take the top's 300 ps, 30 ps for the band at SS and 10 ps for the offset
+# between the top's mean clock arrival and the slice's. The north pins face
+# spine registers right above them: an input comes after a spine flop and at
+# most 40 um of wire (150 ps), an output leaves the spine 250 ps for its logic,
+# and the two that feed the gate enables leave it 400 ps, since those enable
+# registers run on the trunk, one gate and one slice tree ahead. Ports that
+# run from slice to slice (the ring and the scan chains) split the period
+# between the two slices, with room for the spine wire between them, and take
+# 20 ps of early data for the offset of the two slice trees.
+
+# AXI, south edge
+set_input_delay {*}$core -max 340 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 340 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# Tile command and tile done, north edge
+set_input_delay {*}$core -max 150 $command_inputs
+set_input_delay {*}$core -min 0 $command_inputs
+set_output_delay {*}$core -max 250 $command_outputs
+set_output_delay {*}$core -min 0 $command_outputs
+set_output_delay {*}$core -max 400 $gate_outputs
+set_output_delay {*}$core -min 0 $gate_outputs
+
+# Core scan chains, slice to slice
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min -20 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# Register ring, slice to slice
+set_input_delay {*}$ring -max 2600 $ring_inputs
+set_input_delay {*}$ring -min -20 $ring_inputs
+set_output_delay {*}$ring -max 2600 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Ring scan chain, slice to slice
+set_input_delay {*}$ring -max 2600 $ring_scan_in
+set_input_delay {*}$ring -min -20 $ring_scan_in
+set_output_delay {*}$ring -max 2600 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
+
+# Ring reset, from the top's ring reset synchronizer at the spine's west end.
+# It also crosses to the core in the slice, so it takes a spine budget on the
+# ring clock and leaves most of the crossing bound to the slice.
+set_input_delay {*}$ring -max 300 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+
+# Scan enable
+# The layout flow leaves the scan enable free, so that it gets a port buffer
+# and a tree and the shift paths get hold repair on the functional trees. It
+# is timed against clk like a north input from the spine, where the top adds
+# up to 300 ps of wire from its west end. Its paths to ring flops fall under
+# the crossing bounds below. In the sign-off modes it is held by case analysis.
+set_input_delay {*}$core -max 300 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Ring wake, captured at the top by a core synchronizer. The output delay on
+# clk leaves the slice 200 ps of the 740 ps crossing bound below.
+set_output_delay -clock clk -max 540 [get_ports ring_wake]
+set_output_delay -clock clk -min 0 [get_ports ring_wake]
+
+# Crossings between clk and ring_clk
+#
+# The two clocks are asynchronous. Every path between them ends on the first
+# stage of a synchronizer or on a handshake's held data, whose capture waits
+# for a synchronized request. Each is bounded to one core period from launch
+# to capture, and has no hold check.
+
+# Ring to core, one core period
+set_max_delay 740 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring to core, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Core to ring, one core period
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Core to ring, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

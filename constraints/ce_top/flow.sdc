@@ -1,0 +1,137 @@
+# Engine top constraints, layout and functional mode
+
+# Clocks
+create_clock -name clk -period 740 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port groups
+set axi_inputs {}
+set axi_outputs {}
+for {set slice 0} {$slice < 6} {incr slice} {
+  lappend axi_inputs {*}[get_ports -filter "direction == input" axi${slice}_*]
+  lappend axi_outputs {*}[get_ports -filter "direction == output" axi${slice}_*]
+}
+set stream_inputs [get_ports {desc_valid desc_data* cpl_ready}]
+set stream_outputs [get_ports {desc_ready cpl_valid cpl_data*}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+
+# Chain 15 holds the ring flops and chains 0 to 14 the core flops
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set ring_scan_in [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
+
+# Tied AXI fields
+# The slices tie these AXI fields (the ID bits above bit 0, address bits 3:0
+# and size bits 2 and 0, as 16-byte and 64-byte transfers need), which their
+# timing views cannot show. Stating the values keeps the top's ports from
+# reading as unconstrained endpoints.
+set tied_low {}
+set tied_high {}
+for {set slice 0} {$slice < 6} {incr slice} {
+  foreach channel {aw ar} {
+    foreach bit {1 2 3} { lappend tied_low "u_slice$slice/axi_${channel}id\[$bit\]" }
+    foreach bit {0 1 2 3} { lappend tied_low "u_slice$slice/axi_${channel}addr\[$bit\]" }
+    lappend tied_low "u_slice$slice/axi_${channel}size\[0\]"
+    lappend tied_high "u_slice$slice/axi_${channel}size\[2\]"
+  }
+}
+# Tied low inside the slices
+set_case_analysis 0 [get_pins $tied_low]
+# Tied high inside the slices
+set_case_analysis 1 [get_pins $tied_high]
+
+# Budgets count from the mean clock arrival at the top's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# AXI of the six slices, south edge
+# The AXI registers sit behind the trunk, a slice gate and a slice tree, so
+# counted from the clock port the outputs could not meet 300 ps. The budgets
+# count from the mean arrival at the registers instead, which the integration
+# notes give for each corner.
+set_input_delay {*}$core -max 300 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 300 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# Descriptors and completions, west end
+set_input_delay {*}$core -max 400 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 400 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Register ring, west end
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Scan ports, west end
+# Nothing drives or samples the scan ports in functional operation, so they
+# take no outside budget. Their delays only keep the paths timed.
+set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 0 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 0 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
+
+# Scan enable
+# The layout flow leaves test_mode and the scan enable free, so that both get
+# a port buffer, the scan enable gets its tree and the shift paths get hold
+# repair on the functional trees. The scan enable is timed against clk from
+# the west end, with no outside budget, to every slice pin and clock gate.
+# test_mode reaches only the select of the two root muxes. In the sign-off
+# modes both are held by case analysis.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Port resets
+#
+# rst_n and ring_rst_n are asynchronous at the ports. Each enters a two-flop
+# synchronizer on its own tree and also masks a handshake output at once, so
+# every path from them is bounded to one core period with no hold check.
+
+# Port resets, one core period
+set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Port resets, no hold check on an asynchronous input
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between clk and ring_clk
+#
+# The two clocks are asynchronous. Every path between them ends on the first
+# stage of a synchronizer or on a handshake's held data, whose capture waits
+# for a synchronized request. Each is bounded to one core period from launch
+# to capture, and has no hold check.
+
+# Ring to core, one core period
+set_max_delay 740 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring to core, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Core to ring, one core period
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Core to ring, no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

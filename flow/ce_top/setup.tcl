@@ -1,0 +1,89 @@
+# ce_top settings
+
+# Kit
+set vt_flavors {L SL}
+set slvt_flavor SL
+set macros {}
+
+# Hardened slices, read from the slice's own build
+set blocks {ce_slice}
+set block_views build/ce_slice/views
+
+# Synthesis
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_bits 4
+set slvt_share_max 0.25
+set slvt_share_target 0.23
+set slvt_recovery_margins {80 60 45 35 25}
+set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* DHL* DLL*}
+
+# Floorplan
+set slice_master ce_slice
+set slice_count 6
+set channel_width 12.0
+set core_margin 1.08
+set south_band 10.8
+set spine_min_height 17.28
+set spine_utilization 0.40
+set cell_growth 1.30
+set routing_layers {M1 M7}
+set signal_layers {M2 M7}
+set axi_pin_layer M5
+set west_pin_layers {M4 M6}
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 2.16 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set m9_strap_width 1.6
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Bumps: 16 um pads on a 25 um grid, the rails alternating by column and
+# staggered by row, so that each rail has a pad every 50 um both ways
+set pad_size 16.0
+set pad_pitch 25.0
+set pad_straps {-5.6 0.0 5.6}
+
+# Scan
+set scan_chains 16
+set ring_chain 15
+set scan_ring_clock ring_clk
+set scan_enable scan_en
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_inverter INVx1_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_trunk_buffer BUFx12_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# Layout cells
+set layout_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* ICGx*DC_*}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Placement
+set place_density 0.45
+set place_setup_margin 0
+set clock_wire_layer M5
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_max_skew 30
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# Routing
+set route_setup_margin 5
+set route_hold_margin 5
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
