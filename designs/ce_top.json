@@ -68,11 +68,11 @@
     "files": [
       "tb/ce_ref_pkg.sv",
       "tb/ce_tb_pkg.sv",
-      "tb/ce_axi_burst_pkg.sv",
       "tb/ce_data_pkg.sv",
+      "tb/ce_axi_pkg.sv",
       "tb/ce_axi_mem.sv",
-      "tb/ce_ring_host.sv",
       "tb/ce_stream_host.sv",
+      "tb/ce_ring_host.sv",
       "tb/ce_tb.sv"
     ],
     "inc": [],

@@ -268,6 +268,7 @@ module cpl_order
     end
   end
 
-  assign cpl_valid = out_valid;
+  // Close the port in the first cycle of the synchronized reset
+  assign cpl_valid = out_valid & rst_n;
 
 endmodule

@@ -97,7 +97,8 @@ module desc_queue
     in_data <= desc_data;
   end
 
-  assign desc_ready = ready;
+  // Close the port in the first cycle of the synchronized reset
+  assign desc_ready = ready & rst_n;
 
   // Fields, with the reserved bits folded into one flag
   assign in_entry.opcode      = in_data[1:0];

@@ -73,7 +73,8 @@ module top_ring
     end
   end
 
-  assign ring_in_ready = ready;
+  // Close the port in the first cycle of the synchronized reset
+  assign ring_in_ready = ready & ring_rst_n;
 
   // Port stages
   always_ff @(posedge ring_clk) begin
