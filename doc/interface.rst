@@ -391,9 +391,10 @@ undefined.
 The slice holds read data back with ``axi_rready`` for an expand tile, whose
 read data is accepted no faster than its lines can go out as write data. It
 holds back a compress tile's read data only while the tile buffer that the
-tile needs is still draining. That happens when ``axi_wready`` has held back
-write data, when tiles of 64 packed beats need 65 write cycles, and while an
-expand tile takes the write channel ahead of a drain.
+tile needs is still draining, which happens when ``axi_wready`` has held back
+write data or when tiles of 64 packed beats need 65 write cycles, and while an
+expand tile of the same slice is writing, because write data goes to a
+running expand tile ahead of a compress tile's drain.
 
 South pin order
 ~~~~~~~~~~~~~~~
@@ -820,7 +821,7 @@ Expand latency
 For an expand line j whose code is not 0, r(j) is the cycle in which the read
 beat that holds the line's last byte is taken on ``axi_r``, and w(j) the first
 cycle in which ``axi_wvalid`` is 1 with the line's first beat. With
-``axi_wready`` held at 1, every line meets
+``axi_awready`` and ``axi_wready`` held at 1, every line meets
 
     w(j) <= max(r(j) + 6, w(j-1) + 2)
 
