@@ -1,0 +1,50 @@
+# Continuous integration
+
+CI_OUT  := build/ci
+SIGNOFF ?= signoff
+STA     ?= openroad
+
+.PHONY: ci ci-model ci-bench ci-early ci-floorplan
+
+# The README's test command
+ci: ci-model unit-benches ci-bench ci-flow ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+# Reference model
+ci-model:
+	@echo "ci-model: reference model tests"
+	@python3 -m pytest -q -p no:cacheprovider model
+
+# Sign-off of the sources and the testbench at both levels
+ci-bench:
+	@mkdir -p $(CI_OUT)
+	@for level in ce_slice ce_top; do \
+	  echo "ci-bench: $$level lock, design, bench"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench \
+	    > $(CI_OUT)/$$level-bench.log 2>&1 || { tail -40 $(CI_OUT)/$$level-bench.log; exit 1; }; \
+	  tail -3 $(CI_OUT)/$$level-bench.log; \
+	done
+
+# Constraints and taps of each level's placed layout
+ci-early:
+	@mkdir -p $(CI_OUT)
+	@for level in ce_slice ce_top; do \
+	  echo "ci-early: $$level on build/$$level/3_place.def"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/3_place.def --out $(CI_OUT)/$$level-early \
+	    > $(CI_OUT)/$$level-early.log 2>&1 || { tail -40 $(CI_OUT)/$$level-early.log; exit 1; }; \
+	  tail -3 $(CI_OUT)/$$level-early.log; \
+	done
+
+# Floorplan and scan targets of each level's placed layout
+ci-floorplan:
+	@mkdir -p $(CI_OUT)
+	@echo "ci-floorplan: ce_slice"
+	@BLOCK=ce_slice CHAINS=1 DEF=build/ce_slice/3_place.def \
+	  $(STA) -no_splash -exit scripts/check_floorplan.tcl > $(CI_OUT)/ce_slice-floorplan.log 2>&1 \
+	  || { tail -30 $(CI_OUT)/ce_slice-floorplan.log; exit 1; }
+	@tail -2 $(CI_OUT)/ce_slice-floorplan.log
+	@echo "ci-floorplan: ce_top"
+	@BLOCK=ce_top CHAINS=1 DEF=build/ce_top/3_place.def SLICE_LEF=build/ce_slice/views/ce_slice.lef \
+	  $(STA) -no_splash -exit scripts/check_floorplan.tcl > $(CI_OUT)/ce_top-floorplan.log 2>&1 \
+	  || { tail -30 $(CI_OUT)/ce_top-floorplan.log; exit 1; }
+	@tail -2 $(CI_OUT)/ce_top-floorplan.log

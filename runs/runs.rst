@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+the layout flow's own at SS, with 5% derate and 22 ps of setup uncertainty,
+unless a record says otherwise. Hold is at the same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Cell area
+   * - `slice-1 <slice-1.rst>`_
+     - ce_slice
+     - routing
+     - -44.0 ps
+     - -4,402 ps
+     - met
+     - 0
+     - 0
+     - 11,686 um2 of cells, placed
+   * - `slice-2 <slice-2.rst>`_
+     - ce_slice
+     - final, GDS
+     - +6.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 19,554 um2 with the SRAMs, routed
+   * - `top-1 <top-1.rst>`_
+     - ce_top
+     - placement
+     - -1,319.6 ps
+     - -1,901.9 ps
+     - met
+     - 
+     - 
+     - 
+   * - `bench-1 <bench-1.rst>`_
+     - both
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Open items
+----------
+
+The items that are not met yet stand in ``signoff/pending`` with their
+figures. The whole sign-off run, flat timing, idle power, the IR sum and the
+scan shift simulation have not been run yet.
