@@ -8,18 +8,22 @@ set input_dir $eq_dir/in
 file mkdir $input_dir
 set_thread_count $::env(THREADS)
 
-# Reference from the RTL, with the macros as boxes
+# Reference from the RTL, with the macros and hardened blocks as boxes
 set libraries [kit_liberty $vt_flavors SS]
-foreach file $libraries { read_liberty $file }
-foreach file [macro_liberty $macros] { read_liberty $file }
+set boxes [concat [macro_liberty $macros] [block_liberty SS]]
+foreach file [concat $libraries $boxes] { read_liberty $file }
 set channel [open $::env(SYNTH_FILES)]
 set rtl_files [split [string trim [read $channel]] "\n"]
 close $channel
 read_rtl -top $block_name {*}$rtl_files
+
+# A layout netlist has its chains stitched, so the check leaves out the scan
+# outputs, which the RTL ties low
+set layout [expr {$::env(EQUIV_STAGE) ne "1_synth"}]
+if {$layout} { remove_ports {scan_out*} }
 write_reference -findings $input_dir/ref.findings $input_dir/ref.v
 
-# Netlist and the hints of the same synthesis run
-file copy -force $build_dir/1_synth.v $input_dir/net.v
+# Hints of the synthesis run; the netlist is already in place
 file copy -force $build_dir/synth/hints $input_dir/hints
 
 # An x or undriven net in the RTL may take any value in the netlist
@@ -42,8 +46,9 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-# Both clocks are listed, so the pulse guard is off and crossings go unchecked
-set quoted [lmap file [concat $libraries [macro_liberty $macros]] {format "'%s'" $file}]
+# Every clock is listed, so the pulse guard is off and crossings go unchecked
+set quoted [lmap file [concat $libraries $boxes] {format "'%s'" [file normalize $file]}]
+set clocks [lmap clock $::env(EQ_CLOCKS) {format "'%s'" $clock}]
 set channel [open $eq_dir/job.yaml w]
 puts $channel "input_paths:"
 puts $channel "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -54,12 +59,14 @@ puts $channel "liberty_files: \[[join $quoted {, }]\]"
 puts $channel "mode: replace"
 puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
-puts $channel "clock: \['clk', '$scan_ring_clock'\]"
+puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "control_rule: off"
 puts $channel "hints: \['in/hints'\]"
 puts $channel "threads: $::env(THREADS)"
 puts $channel "budget_wall_s: 3600"
 puts $channel "report_json: report.json"
+set held [lmap name $::env(EQ_HOLD) {format "%s: 0" $name}]
+if {[llength $held]} { puts $channel "constants: {[join $held {, }]}" }
 foreach line $needed { puts $channel $line }
 close $channel
-puts "eqcheck job: golden_x $golden_x, [llength $rtl_files] sources, from the hints: $needed"
+puts "eqcheck job: $::env(EQUIV_STAGE), golden_x $golden_x, [llength $rtl_files] sources, clocks $::env(EQ_CLOCKS), held {$held}, from the hints: $needed"

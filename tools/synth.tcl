@@ -8,9 +8,9 @@ file mkdir $synth_dir
 set_thread_count $::env(THREADS)
 
 # Read the slow corner, LVT first since the first library sets the units,
-# and the macros last
+# and the macros and hardened blocks last
 foreach file [kit_liberty $vt_flavors SS] { read_liberty $file }
-foreach file [macro_liberty $macros] { read_liberty $file }
+foreach file [concat [macro_liberty $macros] [block_liberty SS]] { read_liberty $file }
 
 # Bar cells without a scan twin
 set_dont_use -quiet $dont_use

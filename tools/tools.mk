@@ -19,8 +19,8 @@ RUN_TIMED = /usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o
 
 export HOOK_DIR
 
-# Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON)
+# Synthesis, with the slow view of each hardened block as a library cell
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON) $(filter %_SS.lib,$(BLOCK_VIEWS))
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_VERSION)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
@@ -43,20 +43,39 @@ define run_pnr
 	@cat $(BUILD)/logs/$(2).time
 endef
 
-# Equivalence of the synthesized netlist against the RTL
+# Equivalence of a netlist against the RTL
 #
-# The checker refuses a path through a link and inputs in its own folder,
-# so it runs in the real build folder with its inputs one level below.
-EQ_DIR := $(BUILD)/equiv
-$(eval $(call stamp,equiv,$(BUILD)/1_synth.v $(RTL_FILES) tools/eqcheck_job.tcl $(FLOW_COMMON),$(EQUIV_VERSION) $(SYNTH_VERSION)))
+# EQUIV_STAGE names the netlist: 1_synth, or the Verilog of a layout stage.
+# A layout netlist is checked with the scan enable held low, its scan outputs
+# taken off and the scan inputs of hardened blocks tied low again, as the RTL
+# has them. The checker refuses a path through a link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level below.
+EQUIV_STAGE ?= 1_synth
+EQ_DIR      := $(BUILD)/equiv/$(EQUIV_STAGE)
 
-$(EQ_DIR)/pass: $(BUILD)/stamps/equiv
+# The root clock muxes of the top pass scan_clk only in test mode, and the
+# check proves the top only with test_mode held low (inconclusive without)
+EQ_HOLD_ce_top := test_mode
+EQ_CLOCKS   := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("designs/$(BLOCK).json"))["clocks"]))' 2>/dev/null)
+EQ_INPUTS   := $(BUILD)/$(EQUIV_STAGE).v $(RTL_FILES) tools/eqcheck_job.tcl flow/lib/equiv_netlist.tcl $(FLOW_COMMON) \
+               $(filter %_SS.lib,$(BLOCK_VIEWS))
+$(eval $(call stamp,equiv_$(EQUIV_STAGE),$(EQ_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) $(EQ_CLOCKS) $(EQ_HOLD_$(BLOCK))))
+SECTIONS_equiv_$(EQUIV_STAGE) := $(SECTIONS_equiv)
+
+equiv: $(EQ_DIR)/pass
+
+$(EQ_DIR)/pass: $(BUILD)/stamps/equiv_$(EQUIV_STAGE)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@echo "eqcheck: $(BLOCK)"
-	@SYNTH_FILES=$(BUILD)/synth/files.txt EQ_DIR=$(EQ_DIR) \
+	@echo "eqcheck: $(BLOCK) $(EQUIV_STAGE), clocks $(EQ_CLOCKS)"
+	@if [ "$(EQUIV_STAGE)" = 1_synth ]; then cp $(BUILD)/1_synth.v $(EQ_DIR)/in/net.v; else \
+	  EQ_DIR=$(EQ_DIR) EQUIV_STAGE=$(EQUIV_STAGE) $(PNR) $(PNR_FLAGS) flow/lib/equiv_netlist.tcl \
+	    > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }; fi
+	@SYNTH_FILES=$(BUILD)/synth/files.txt EQ_DIR=$(EQ_DIR) EQUIV_STAGE=$(EQUIV_STAGE) EQ_CLOCKS="$(EQ_CLOCKS)" \
+	  EQ_HOLD="$(EQ_HOLD_$(BLOCK))" \
 	  $(SYNTH) tools/eqcheck_job.tcl > $(EQ_DIR)/prepare.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/prepare.log; exit 1; }
-	@cd $(realpath $(BUILD))/equiv && $(RUN_TIMED) run.time \
+	@grep '^eqcheck job' $(EQ_DIR)/prepare.log
+	@cd $(realpath $(BUILD))/equiv/$(EQUIV_STAGE) && $(RUN_TIMED) run.time \
 	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -5 run.log; cat run.time; echo "eqcheck exit $$status"; test $$status -eq 0
+	  grep 'Verdict' run.log | tail -1; cat run.time; echo "eqcheck exit $$status"; test $$status -eq 0
 	@touch $@
