@@ -4,6 +4,22 @@ BLOCK   ?= ce_slice
 THREADS ?= 8
 BUILD   := build/$(BLOCK)
 
+# One make at a time in each build folder
+#
+# The stamps and stage results of a block are shared by every make call, so
+# a call takes the folder's lock and runs the goals in a make of its own. A
+# second call on the same block waits; a call on another block goes on.
+ifneq ($(FLOW_LOCK),$(BUILD))
+FLOW_GOALS := $(or $(MAKECMDGOALS),all)
+.PHONY: $(FLOW_GOALS)
+$(firstword $(FLOW_GOALS)):
+	@mkdir -p $(BUILD)
+	@flock -n $(BUILD)/.make.lock true || echo "make: waiting for the other make in $(BUILD)"
+	@FLOW_LOCK=$(BUILD) flock $(BUILD)/.make.lock $(MAKE) --no-print-directory $(MAKECMDGOALS)
+$(filter-out $(firstword $(FLOW_GOALS)),$(FLOW_GOALS)): $(firstword $(FLOW_GOALS))
+	@:
+else
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BLOCK_DIR    := flow/$(BLOCK)
 
@@ -12,7 +28,13 @@ RTL_DIRS_ce_slice := rtl/common rtl/slice
 RTL_DIRS_ce_top   := rtl/common rtl/top
 RTL_FILES ?= $(foreach dir,$(RTL_DIRS_$(BLOCK)),$(sort $(wildcard $(dir)/*.sv)))
 SDC_DIR   ?= constraints/$(BLOCK)
-FLOW_SDC  ?= $(SDC_DIR)/flow.sdc
+FLOW_SDC  := $(SDC_DIR)/flow.sdc
+
+# Views of the hardened blocks that a level instantiates
+BLOCKS_ce_top := ce_slice
+VIEW_CORNERS  := SS TT FF
+BLOCK_VIEWS   := $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/views/$(block).lef \
+                   $(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
 
 # Layout scripts read by every stage
 FLOW_COMMON := flow/lib/common.tcl
@@ -20,28 +42,31 @@ SETUP       := $(BLOCK_DIR)/setup.tcl
 
 # Sections of the block's settings that each stage reads
 SECTIONS_synth     := Kit Synthesis
-SECTIONS_equiv   := $(SECTIONS_synth)
+SECTIONS_equiv     := $(SECTIONS_synth) Scan
 SECTIONS_floorplan := $(SECTIONS_synth) Floorplan Power_grid Scan Layout_cells
 SECTIONS_place     := $(SECTIONS_floorplan) Placement
 SECTIONS_cts       := $(SECTIONS_place) Clock_tree
 SECTIONS_route     := $(SECTIONS_cts) Routing
+SECTIONS_final     := $(SECTIONS_route) Final
 SECTIONS_views     := $(SECTIONS_place)
-ALL_SECTIONS       := $(SECTIONS_route)
+ALL_SECTIONS       := $(SECTIONS_final)
 
 export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC
 
-.PHONY: all synth floorplan place cts route views equiv measure picture clean-block FORCE
+.PHONY: all synth floorplan place cts route final gds views equiv measure picture checks \
+        ci-flow clean-block FORCE
 .DELETE_ON_ERROR:
 
-all: views equiv
+all: gds views equiv
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
+final:     $(BUILD)/6_final.odb
+gds:       $(BUILD)/6_final.gds $(BUILD)/6_final.png
 views:     $(BUILD)/views/done
-equiv:     $(BUILD)/equiv/pass
 
 # Content stamps
 #
@@ -61,10 +86,17 @@ $(BUILD)/stamps/$(1): $(2) $(SETUP) FORCE
 endef
 
 include tools/tools.mk
+include tools/sim.mk
+include ci.mk
+
+# Views of a hardened block come from that block's own make
+$(BLOCK_VIEWS):
+	@echo "views: $@ is missing, making the views of $(word 2,$(subst /, ,$@))"
+	$(MAKE) --no-print-directory BLOCK=$(word 2,$(subst /, ,$@)) views
 
 # Layout stages
-VIEW_SOURCE ?= 3_place
-STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_COMMON) \
+VIEW_SOURCE ?= 6_final
+STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
                           flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(PNR_HOOKS)
 STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/place.tcl flow/lib/scan.tcl $(PNR_HOOKS)
@@ -72,10 +104,12 @@ STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(PNR_HOOKS)
 STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/route.tcl $(PNR_HOOKS)
+STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) \
+                          flow/lib/final.tcl $(PNR_HOOKS)
 STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/views.tcl $(PNR_HOOKS)
 
-$(foreach stage,floorplan place cts route views,\
+$(foreach stage,floorplan place cts route final views,\
   $(eval $(call stamp,$(stage),$(STAGE_INPUTS_$(stage)),$(PNR_VERSION) $(THREADS) $(VIEW_SOURCE) $(DIE_SIZE))))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -90,14 +124,43 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 	$(call run_pnr,route,5_route)
 
-# Views, one session for each corner
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final
+	$(call run_pnr,final,6_final)
 
+# Each layout stage writes its netlist beside its database
+$(BUILD)/%.v: $(BUILD)/%.odb
+	@test -f $@ || { echo "$@ is missing: remake $(BUILD)/$*.odb"; exit 1; }
+
+# GDS, merged with the kit's cell layouts by KLayout
+#
+# The SRAMs ship no layout and stand as their LEF abstracts. The block's pin
+# shapes are copied to the drawn metal, so that the top's wires reach them.
+KIT_GDS    := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+GDS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)) \
+              $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(filter %.lef,$(BLOCK_VIEWS))
+GDS_LAYOUTS = $(KIT_GDS) $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/6_final.gds)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
+	@echo "gds: $(BLOCK), merging $(words $(GDS_LAYOUTS)) layouts"
+	@$(RUN_TIMED) $(BUILD)/logs/6_final_gds.time klayout -zz -r scripts/gds_merge.py \
+	  -rd def_file=$(BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(filter %.lef,$(GDS_LEFS)))) \
+	  -rd layouts=$(subst $(space),$(comma),$(strip $(GDS_LAYOUTS))) \
+	  -rd empty='^fakeram' -rd block_pins=1 > $(BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/logs/6_final_gds.log
+	@cat $(BUILD)/logs/6_final_gds.time
+
+# Views, one session for each corner
 $(BUILD)/views/done: $(BUILD)/stamps/views
 	@mkdir -p $(BUILD)/views
 	$(call run_pnr,views,views_lef,VIEW_PART=lef VIEW_SOURCE=$(VIEW_SOURCE))
 	$(call run_pnr,views,views_SS,VIEW_PART=SS VIEW_SOURCE=$(VIEW_SOURCE))
-	$(call run_pnr,views,views_FF,VIEW_PART=FF VIEW_SOURCE=$(VIEW_SOURCE))
 	$(call run_pnr,views,views_TT,VIEW_PART=TT VIEW_SOURCE=$(VIEW_SOURCE))
+	$(call run_pnr,views,views_FF,VIEW_PART=FF VIEW_SOURCE=$(VIEW_SOURCE))
 	@touch $@
 
 # Measurements of a stage
@@ -107,9 +170,59 @@ measure: $(BUILD)/$(MEASURE_STAGE).odb
 	python3 scripts/slvt_share.py $(BUILD)/$(MEASURE_STAGE).def --max 0.25
 	python3 scripts/utilization.py $(BUILD)/$(MEASURE_STAGE).def --target 56
 
-picture: $(BUILD)/$(MEASURE_STAGE).odb
-	PICTURE_DEF=$(BUILD)/$(MEASURE_STAGE).def PICTURE_PNG=$(BUILD)/$(MEASURE_STAGE).png \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/picture.tcl
+# Picture of a stage, drawn from its DEF
+PICTURE_LEFS = $(filter %.lef,$(GDS_LEFS))
+picture: $(BUILD)/$(MEASURE_STAGE).png
+
+$(BUILD)/%.png: $(BUILD)/%.odb scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	@PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit scripts/picture.tcl \
+	  > $(BUILD)/logs/$*_picture.log 2>&1 || { tail -20 $(BUILD)/logs/$*_picture.log; exit 1; }
+	@echo "picture: $@, $$(du -k $@ | cut -f1) kB"
+
+# Verdict on the checks that the stages wrote
+#
+# A failed check whose key flow_BLOCK_STAGE_CHECK stands in signoff/pending
+# is reported open; a listed key whose check passes fails, so that the row
+# leaves the list.
+CHECK_STAGES ?= 2_floorplan 3_place
+checks:
+	@status=0; \
+	for stage in $(CHECK_STAGES); do \
+	  file=$(BUILD)/reports/$$stage.checks; \
+	  if [ ! -s $$file ]; then echo "checks: $(BLOCK) $$stage: no report $$file"; status=1; continue; fi; \
+	  while read -r name verdict rest; do \
+	    key=flow_$(BLOCK)_$${stage}_$$name; \
+	    listed=$$(awk -v key=$$key '$$1 == key' signoff/pending); \
+	    if [ "$$verdict" = pass ] && [ -n "$$listed" ]; then echo "checks: $(BLOCK) $$stage $$name passes, so $$key must leave signoff/pending"; status=1; \
+	    elif [ "$$verdict" = pass ]; then echo "checks: $(BLOCK) $$stage $$name pass"; \
+	    elif [ -n "$$listed" ]; then echo "checks: $(BLOCK) $$stage $$name open (signoff/pending): $$rest"; \
+	    else echo "checks: $(BLOCK) $$stage $$name FAILED: $$rest"; status=1; fi; \
+	  done < $$file; \
+	done; exit $$status
+
+# Every level at full size, as far as the flow goes
+#
+# The slice runs to its final layout and views, the top through placement,
+# which reads those views. Each level ends with the checks of its stages and
+# the equivalence of its last netlist with the RTL.
+CI_SLICE_STAGES := 2_floorplan 3_place 4_cts 5_route 6_final
+CI_TOP_STAGES   := 2_floorplan 3_place
+ci-flow:
+	@echo "ci-flow: ce_slice from synthesis to the final layout"
+	@$(MAKE) --no-print-directory BLOCK=ce_slice final gds views
+	@$(MAKE) --no-print-directory BLOCK=ce_slice checks CHECK_STAGES="$(CI_SLICE_STAGES)"
+	@echo "ci-flow: ce_slice equivalence of 6_final with the RTL"
+	@$(MAKE) --no-print-directory BLOCK=ce_slice equiv EQUIV_STAGE=6_final
+	@echo "ci-flow: ce_top from synthesis to placement"
+	@$(MAKE) --no-print-directory BLOCK=ce_top place
+	@$(MAKE) --no-print-directory BLOCK=ce_top checks CHECK_STAGES="$(CI_TOP_STAGES)"
+	@echo "ci-flow: ce_top equivalence of 3_place with the RTL"
+	@$(MAKE) --no-print-directory BLOCK=ce_top equiv EQUIV_STAGE=3_place
+	@echo "ci-flow: pass"
 
 clean-block:
 	rm -rf $(BUILD)
+
+endif

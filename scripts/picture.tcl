@@ -1,11 +1,13 @@
 # Layout picture from a stage's DEF
 
-set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach file [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_*.lef] { read_lef $file }
-foreach macro {fakeram7_64x256 fakeram_256x64} { read_lef $platform_dir/lef/$macro.lef }
+foreach file $::env(PICTURE_LEFS) { read_lef $file }
 
 puts "picture: reading $::env(PICTURE_DEF)"
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+
+# Scale the longer side of the die to about 600 pixels
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
+save_image -resolution [expr {$longest / 600.0}] $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

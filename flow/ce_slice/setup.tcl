@@ -49,9 +49,12 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_trunk_buffer BUFx12_ASAP7_75t_L
 set scan_enable_fanout 20
 set scan_trunk_fanout 6
+set scan_ring_buffer BUFx16f_ASAP7_75t_L
+set scan_ring_fanout 40
 
 # Layout cells
 set layout_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* ICGx*DC_*}
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
@@ -60,6 +63,7 @@ set clock_wire_layer M5
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_tree_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_max_skew 30
@@ -69,6 +73,8 @@ set cts_hold_margin 10
 # Routing
 set route_setup_margin 5
 set route_hold_margin 5
+
+# Final
 set fill_cells {}
 foreach flavor $vt_flavors {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -44,18 +44,35 @@ proc macro_liberty {macros} {
   return $files
 }
 
+# Views of the hardened blocks below this level, one Liberty file a corner
+proc block_lefs {} {
+  if {![info exists ::blocks]} { return {} }
+  return [lmap block $::blocks { file join $::block_views $block.lef }]
+}
+
+proc block_liberty {corner} {
+  if {![info exists ::blocks]} { return {} }
+  return [lmap block $::blocks { file join $::block_views ${block}_$corner.lib }]
+}
+
 # Layout session
 proc read_kit {corner} {
   read_lef [kit_tech_lef]
   foreach file [kit_cell_lefs $::vt_flavors] { read_lef $file }
   foreach file [macro_lefs $::macros] { read_lef $file }
+  foreach file [block_lefs] { read_lef $file }
   foreach file [kit_liberty $::vt_flavors $corner] { read_liberty $file }
   foreach file [macro_liberty $::macros] { read_liberty $file }
+  foreach file [block_liberty $corner] { read_liberty $file }
 }
 
+# Read the constraints and count the names in them that match nothing
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} { set sdc $::env(FLOW_SDC) }
-  read_sdc $sdc
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  set unmatched [regexp -all -line {STA-\d+\].*(not found|does nothing)} $messages]
+  record_check constraints_match $unmatched "names in $sdc that match nothing"
 
   # The constraints run in the global namespace and may reuse a setting's
   # name, so the block's settings are read again behind them
@@ -86,6 +103,167 @@ proc save_stage {name} {
   global_connect
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+}
+
+# Stage checks
+#
+# Each check adds a line to reports/STAGE.checks with its count of faults.
+# The stage itself goes on, and the CI target fails on any line with faults.
+set ::stage_checks {}
+
+proc record_check {name faults detail} {
+  lappend ::stage_checks [list $name $faults $detail]
+  puts [format "check: %s %s, %d faults, %s" $name [expr {$faults ? "FAIL" : "pass"}] $faults $detail]
+}
+
+proc write_checks {stage} {
+  set reports $::build_dir/reports
+  file mkdir $reports
+  set channel [open $reports/$stage.checks w]
+  foreach item $::stage_checks {
+    lassign $item name faults detail
+    puts $channel [format "%s %s %d %s" $name [expr {$faults ? "fail" : "pass"}] $faults $detail]
+  }
+  close $channel
+}
+
+# Unconstrained endpoints and unclocked registers. Before the chains are
+# stitched, the open scan inputs of the scan flops are left out.
+proc check_constraints {stage {unstitched 0}} {
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
+  set file $::build_dir/reports/$stage.check_setup.rpt
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  set faults 0
+  set open_scan_inputs 0
+  set bounded 0
+  foreach line [split $text "\n"] {
+    if {[regexp {There (?:are|is) (\d+)} $line -> count]} {
+      incr faults $count
+    } elseif {$unstitched && [regexp {^\s+(\S+)/SI$} $line -> name]} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst ne "NULL" && $inst ne "" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr open_scan_inputs
+        incr faults -1
+      }
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      # Count an asynchronous input's first stage as constrained when a
+      # set_max_delay bounds it, as the sign-off timing does
+      with_output_to_variable path { report_checks -to [get_pins $name] -format end }
+      if {[regexp {\-?\d+\.\d+\s+\-?\d+\.\d+\s+\-?\d+\.\d+} $path]} {
+        incr bounded
+        incr faults -1
+      }
+    }
+  }
+  record_check timing_setup $faults "unconstrained endpoints, unclocked or unlinked clocks ($file, $open_scan_inputs open scan inputs and $bounded endpoints under set_max_delay left out)"
+}
+
+# Macros must be placed and fixed, inside the core, on the manufacturing
+# grid and clear of each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      puts "check: macro $name is [$inst getPlacementStatus], not fixed"
+      incr faults
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      puts "check: macro $name at $x $y is off the manufacturing grid"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check: macro $name lies outside the core"
+      incr faults
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        puts "check: macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  record_check macros $faults "[expr {[llength $boxes] / 2}] macros placed, fixed, on grid, inside the core, apart"
+}
+
+# Every supply pin on a supply net of its kind, and each grid in one piece
+proc check_supplies {{floorplan 0}} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [$iterm getSigType]
+      if {$kind ni {POWER GROUND}} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $kind} {
+        if {$faults < 10} { puts "check: [$inst getName]/[[$iterm getMTerm] getName] is on no $kind net" }
+        incr faults
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    set options [expr {$floorplan ? "-floorplanning" : ""}]
+
+    # A top is fed at its bumps and has no supply pins
+    if {[llength [[[ord::get_db_block] findNet $net] getBTerms]] == 0} {
+      lappend options -dont_require_terminals
+    }
+    if {[catch {check_power_grid -net $net {*}$options -error_file $::build_dir/reports/grid_$net.rpt} message]} {
+      puts "check: grid $net: $message"
+      incr faults
+    }
+  }
+  record_check supplies $faults "supply pins on their nets, VDD and VSS grids in one piece"
+}
+
+# Legal placement of the standard cells
+proc check_cells {stage} {
+  set file $::build_dir/reports/$stage.placement.rpt
+  set faults 0
+  if {[catch {check_placement -verbose -report_file_name $file} message]} {
+    puts "check: $message"
+    incr faults
+  }
+  set unplaced 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+  }
+  record_check placement [expr {$faults + $unplaced}] "$unplaced unplaced, check_placement ($file)"
+}
+
+# Signal nets without wire, wiring faults and router markers
+proc check_routes {drc_report} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} { continue }
+    if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+      if {$unrouted < 10} { puts "check: net [$net getName] has no wire" }
+      incr unrouted
+    }
+  }
+  set wiring [check_wiring]
+  set markers 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  record_check routing [expr {$unrouted + $wiring + $markers}] \
+    "$unrouted unrouted nets, $wiring wiring faults, $markers router markers ($drc_report)"
 }
 
 # Share of SLVT among the standard cells, taps and fill left out
@@ -157,6 +335,8 @@ proc report_stage {name} {
   set channel [open $reports/$name.summary w]
   puts $channel $summary
   puts $channel [format "worst setup slack %.1f ps" $wns]
+  puts $channel [format "worst hold slack %.1f ps" $hold]
+  puts $channel [format "slvt share %.1f%%" [expr {100 * [slvt_share]}]]
   close $channel
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $reports/$name.setup.rpt

@@ -20,3 +20,9 @@ stage_hook floorplan
 
 save_stage 2_floorplan
 report_stage 2_floorplan
+
+# Checks
+check_constraints 2_floorplan 1
+check_macros
+check_supplies 1
+write_checks 2_floorplan

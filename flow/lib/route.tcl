@@ -21,13 +21,21 @@ detailed_placement
 global_route -end_incremental
 stage_hook global_route
 
-# Tracks, then fill
-detailed_route -output_drc $build_dir/reports/5_route.drc.rpt
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
+# Tracks
+set drc_report $build_dir/reports/5_route.drc.rpt
+detailed_route -output_drc $drc_report
 save_stage 5_route
+
+# Time the routed wires, since the estimates stand until the SPEF is read
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_stage 5_route
+
+# Checks
+check_constraints 5_route
+check_macros
+check_cells 5_route
+check_supplies
+check_routes $drc_report
+write_checks 5_route
