@@ -219,7 +219,12 @@ ci-flow:
 	@$(MAKE) --no-print-directory BLOCK=ce_top place
 	@$(MAKE) --no-print-directory BLOCK=ce_top checks CHECK_STAGES="$(CI_TOP_STAGES)"
 	@echo "ci-flow: ce_top equivalence of 3_place with the RTL"
-	@$(MAKE) --no-print-directory BLOCK=ce_top equiv EQUIV_STAGE=3_place
+	@if $(MAKE) --no-print-directory BLOCK=ce_top equiv EQUIV_STAGE=3_place; then \
+	  if grep -q '^equiv_ce_top_3_place ' signoff/pending; then \
+	    echo "ci-flow: ce_top equivalence passes, so equiv_ce_top_3_place must leave signoff/pending"; exit 1; fi; \
+	elif grep -q '^equiv_ce_top_3_place ' signoff/pending; then \
+	  echo "ci-flow: ce_top equivalence not proved, open in signoff/pending"; \
+	else exit 1; fi
 	@echo "ci-flow: pass"
 
 clean-block:

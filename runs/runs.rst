@@ -44,6 +44,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `top-2 <top-2.rst>`_
+     - ce_top
+     - placement
+     - -223.7 ps
+     - -1,666 ps
+     - +11.5 ps
+     - 
+     - 
+     - 
    * - `bench-1 <bench-1.rst>`_
      - both
      - RTL bench

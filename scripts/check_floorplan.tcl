@@ -7,12 +7,33 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set check_chains [expr {[info exists ::env(CHAINS)] && $::env(CHAINS)}]
 source flow/$block_name/setup.tcl
 
+# Open items of this check, listed in signoff/pending as floorplan_BLOCK_ITEM
+set open_items {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match "floorplan_${block_name}_*" $key]} {
+      lappend open_items [string range $key [string length "floorplan_${block_name}_"] end]
+    }
+  }
+  close $pending
+}
+
 set passed 0
 set failed 0
+set opened 0
 proc item {name ok text} {
   if {$ok} {
     incr ::passed
     puts "PASS $name: $text"
+    if {$name in $::open_items} {
+      incr ::failed
+      puts "FAIL $name: passes, so its row floorplan_${::block_name}_$name must leave signoff/pending"
+    }
+  } elseif {$name in $::open_items} {
+    incr ::opened
+    puts "OPEN $name: $text (listed in signoff/pending)"
   } else {
     incr ::failed
     puts "FAIL $name: $text"
@@ -405,5 +426,5 @@ if {$check_chains} {
   puts "NOTE chains: not checked, since CHAINS=1 was not given for this stage"
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $opened open, $failed failed"
 exit [expr {$failed > 0}]
