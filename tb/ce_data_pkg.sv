@@ -14,7 +14,8 @@ package ce_data_pkg;
     ZERO_AND_REPEAT,
     ZERO_AND_RAW,
     BOUNDARY,
-    SMALL
+    SMALL,
+    EDGES
   } profile_t;
 
   // Words of the vectors file
@@ -93,6 +94,52 @@ package ce_data_pkg;
       endcase
     endfunction
 
+    // Build a line with one word at a delta limit. The base is random in every bit, so each
+    // fit test sees borrows at every position.
+    static function line_t edge_line();
+      int widths [3] = '{2, 4, 8};
+      int width = widths[random_range(0, 2)];
+      int words = 128 / width;
+      int limit_bits = width == 2 ? 8 : 8 << random_range(0, width == 4 ? 1 : 2);
+      bit [63:0] limit = 64'd1 << limit_bits;
+      bit [63:0] base;
+      bit [63:0] delta;
+      int edge_at = random_range(0, words - 1);
+      int smallest_at = random_range(0, words - 1);
+      line_t line = 0;
+
+      // Keep the words from wrapping
+      if (width == 8)
+        base = random64() >> 1;
+      else
+        base = random64() % ((64'd1 << (8 * width)) - 2 * limit);
+
+      // End some bases in a run of ones, so a small delta carries far
+      if (chance(40))
+        base = (base >> 1) | ((64'd1 << random_range(1, 8 * width - 2)) - 1);
+
+      for (int i = 0; i < words; i++) begin
+        case (random_range(0, 3))
+          0: delta = limit - 1 - 64'(random_range(0, 3));
+          1: delta = random64() % limit;
+          2: delta = 64'(random_range(0, 3));
+          default: delta = (random64() % limit) | (limit >> 1);
+        endcase
+        if (i == edge_at)
+          case (random_range(0, 4))
+            0: delta = limit - 1;
+            1: delta = limit;
+            2: delta = limit + 64'(random_range(1, 255));
+            3: delta = limit + (random64() % limit);
+            default: delta = limit - 64'(random_range(1, 255));
+          endcase
+        else if (i == smallest_at)
+          delta = 0;
+        line = ce_model::put_word(line, i, width, base + delta);
+      end
+      return line;
+    endfunction
+
     static function tile_t put_line(input tile_t tile, input int index, input line_t line);
       tile[1024 * index +: 1024] = line;
       return tile;
@@ -120,9 +167,13 @@ package ce_data_pkg;
           EVERY_CODE: code = j % 9;
           ZERO_AND_REPEAT: code = (j % 3 == 0) ? 0 : 1;
           ZERO_AND_RAW: code = (j % 2 == 0) ? 0 : 8;
+          EDGES: code = chance(85) ? -1 : random_range(0, 1);
           default: code = -1;
         endcase
-        tile[1024 * j +: 1024] = (profile == BOUNDARY) ? boundary_line(j) : make_line(code);
+        if (profile == EDGES && code < 0)
+          tile[1024 * j +: 1024] = edge_line();
+        else
+          tile[1024 * j +: 1024] = (profile == BOUNDARY) ? boundary_line(j) : make_line(code);
       end
 
       // Keep mixed tiles within 63 beats so the table beat fits

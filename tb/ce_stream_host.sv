@@ -24,6 +24,9 @@ module ce_stream_host (
   descriptor_record last_record;
   int cpl_ready_percent = 100;
   int gap_percent = 0;
+  // Completions still allowed, or -1 for no limit
+  int cpl_credit = -1;
+  bit ready_draw;
   int completions = 0;
   int taken = 0;
   int dropped = 0;
@@ -115,11 +118,14 @@ module ce_stream_host (
         if ($isunknown(cpl_data))
           fail($sformatf("completion with unknown bits %08h", cpl_data));
         check_completion(cpl_data);
+        if (cpl_credit > 0)
+          cpl_credit--;
       end
       held_valid = cpl_valid === 1'b1 && !cpl_ready;
       held_data = cpl_data;
     end
-    cpl_ready <= chance(cpl_ready_percent, STREAM);
+    ready_draw = chance(cpl_ready_percent, STREAM);
+    cpl_ready <= ready_draw && cpl_credit != 0;
 
     // Descriptors
     if (desc_valid && desc_ready === 1'b1 && !rst_n) begin

@@ -34,6 +34,13 @@ module ce_tb;
   logic scan_en = 0;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
+  bit core_clock_on = 1;
+  bit ring_clock_on = 1;
+  bit scan_clock_on = 1;
+
+  // The ring host follows the clock that test_mode selects. The generators drive it in the same
+  // step as their own clock, so the host keeps the timing of a plain ring_clk.
+  logic host_ring_clk = 0;
 
   // Descriptor, completion and ring ports
   wire desc_valid;
@@ -309,7 +316,7 @@ module ce_tb;
   );
 
   ce_ring_host u_ring (
-    .ring_clk      (ring_clk),
+    .ring_clk      (host_ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_ready (ring_in_ready),
@@ -325,6 +332,12 @@ module ce_tb;
   localparam int RING_SWEEP_STEPS = 28;
   localparam int BOTH_SWEEP_CYCLES = 84;
   localparam int RANDOM_DESCRIPTORS = 40;
+  localparam int TABLE_SLOTS = 32;
+  localparam int TABLE_DESCRIPTORS = 48;
+  localparam int EDGE_TILES = 48;
+  localparam int STALL_TILES = 36;
+  // Beats per cycle that the edges of a rate window may cost
+  localparam real RATE_MARGIN = 0.003;
 
   string test_name;
   int seed;
@@ -334,14 +347,24 @@ module ce_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.74;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = core_clock_on ? ~clk : 1'b0;
   end
 
   initial
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ring_clock_on ? ~ring_clk : 1'b0;
+      if (!test_mode)
+        host_ring_clk = ring_clk;
+    end
 
   initial
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+      if (test_mode)
+        host_ring_clk = scan_clk;
+    end
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -358,7 +381,7 @@ module ce_tb;
   endtask
 
   task automatic wait_ring_cycles(input int count);
-    repeat (count) @(posedge ring_clk);
+    repeat (count) @(posedge host_ring_clk);
   endtask
 
   function automatic bit ports_idle();
@@ -673,6 +696,25 @@ module ce_tb;
     $display("FIGURE %s %0.1f", figure, gbps);
   endtask
 
+  // Check each slice's beats per cycle in the window of a rate
+  task automatic check_port_rates(input string figure, input stamp_t stamps [$], input longint first,
+                                  input longint last, input real lowest);
+    int beats [6];
+    real rate;
+    foreach (beats[p])
+      beats[p] = 0;
+    foreach (stamps[i])
+      if (stamps[i].cycle >= first && stamps[i].cycle <= last)
+        beats[stamps[i].port]++;
+    for (int p = 0; p < 6; p++) begin
+      rate = real'(beats[p]) / real'(last - first + 1);
+      note($sformatf("%s: port %0d moves %0.4f beats per cycle", figure, p, rate));
+      if (rate < lowest)
+        fail($sformatf("%s: port %0d moves %0.4f beats per cycle, at least %0.4f expected", figure, p,
+                       rate, lowest));
+    end
+  endtask
+
   // Throughput runs
   task automatic test_workload();
     bit [27:0] source = region(0);
@@ -696,6 +738,9 @@ module ce_tb;
     measuring = 0;
     report_rate("compress_gbps", compress_read_stamps, compress_first, compress_last);
     report_rate("expand_gbps", expand_write_stamps, expand_first, expand_last);
+    check_port_rates("compress_gbps", compress_read_stamps, compress_first, compress_last,
+                     1.0 - RATE_MARGIN);
+    check_port_rates("expand_gbps", expand_write_stamps, expand_first, expand_last, 1.0 - RATE_MARGIN);
     $display("FIGURE load_start_ns %0.1f", cycle_ns(compress_first));
     $display("FIGURE load_end_ns %0.1f", cycle_ns(expand_last));
 
@@ -725,6 +770,8 @@ module ce_tb;
     quiesce("incompressible compress");
     measuring = 0;
     report_rate("incompressible_gbps", compress_read_stamps, first, last);
+    check_port_rates("incompressible_gbps", compress_read_stamps, first, last,
+                     64.0 / 65.0 - RATE_MARGIN);
 
     // Expand them back on misses
     ce_expect::clear_stamps();
@@ -814,6 +861,74 @@ module ce_tb;
     expand(shared, result + 28'd550, 6);
     expand(shared + 28'd1536, result + 28'd560, 6);
     quiesce("ordering shared entry, compress and expand");
+
+    // Invalidate right behind compress tiles
+    note("ordering: invalidate right after compress tiles in every slice");
+    prepare(first_data + 28'd500, 18, EDGES);
+    for (int k = 0; k < 3; k++) begin
+      compress(first_data + 28'(500 + 6 * k), target + 28'(500 + 6 * k), 6);
+      if (k == 1)
+        compress(first_data + 28'(500 + 6 * k), target + 28'(600 + 6 * k), 6, 0, 1);
+      expand(target + 28'(500 + 6 * k), result + 28'(600 + 6 * k), 6, 0, k != 1);
+    end
+    quiesce("ordering invalidate after compress");
+
+    fill_completion_table(first_data + 28'd700, target + 28'd700);
+  endtask
+
+  // Hold completions until the table is full, then free one slot at a time.
+  task automatic fill_completion_table(input bit [27:0] source, input bit [27:0] destination);
+    int start;
+    int taken;
+    int quiet;
+    int waited;
+
+    set_ports(10, 10);
+    note($sformatf("ordering: %0d one-tile descriptors with completions held", TABLE_DESCRIPTORS));
+    prepare(source, 6, MIXED);
+    u_stream.cpl_credit = 0;
+    start = u_stream.taken;
+    for (int i = 0; i < TABLE_DESCRIPTORS; i++)
+      compress(source + 28'(i % 6), destination + 28'(i), 1);
+
+    // Wait for the intake to stop
+    taken = u_stream.taken;
+    quiet = 0;
+    while (quiet < 2000) begin
+      @(posedge clk);
+      if (u_stream.taken != taken) begin
+        taken = u_stream.taken;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    note($sformatf("ordering: %0d descriptors taken with completions held", taken - start));
+    if (taken - start < TABLE_SLOTS)
+      fail($sformatf("ordering: desc_ready stayed low with %0d descriptors in flight, the completion table holds %0d",
+                     taken - start, TABLE_SLOTS));
+    if (u_stream.pending.size() == 0)
+      fail("ordering: every descriptor was taken with completions held");
+
+    // Free one slot at a time
+    while (u_stream.pending.size() > 0) begin
+      taken = u_stream.taken;
+      u_stream.cpl_credit = 1;
+      waited = 0;
+      while (u_stream.taken == taken && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_stream.taken == taken) begin
+        fail($sformatf("ordering: no descriptor taken within %0d cycles of a completion that freed a slot, %0d still waiting",
+                       waited, u_stream.pending.size()));
+        break;
+      end
+      while (u_stream.cpl_credit != 0)
+        @(posedge clk);
+    end
+    u_stream.cpl_credit = -1;
+    quiesce("ordering full completion table");
   endtask
 
   task automatic test_expand_miss();
@@ -927,6 +1042,9 @@ module ce_tb;
     bit [27:0] illegal = region(21);
     bit [7:0] masks [12] = '{8'hFF, 8'h00, 8'h01, 8'h02, 8'hFE, 8'h55, 8'hAA, 8'h80, 8'h7F,
                              8'h0F, 8'hF0, 8'h00};
+    bit [7:0] edge_masks [4] = '{8'hFF, 8'hE3, 8'hEB, 8'hB7};
+    int slice_codes [6][16];
+    bit [27:0] tile_index;
     string path = "tests/cases/tiles.memh";
     tile_t tile;
     tile_t image;
@@ -1015,7 +1133,36 @@ module ce_tb;
       expand(packed_area + 28'(1000 + 6 * m), output_area + 28'(1000 + 6 * m), 6);
       quiesce($sformatf("encodings, mask %02h", core_enable));
     end
+
+    // Edge deltas through every slice
+    for (int m = 0; m < 4; m++) begin
+      set_enable(edge_masks[m]);
+      prepare(source + 28'(3000 + EDGE_TILES * m), EDGE_TILES, EDGES);
+      compress(source + 28'(3000 + EDGE_TILES * m), packed_area + 28'(3000 + EDGE_TILES * m),
+               EDGE_TILES);
+      expand(packed_area + 28'(3000 + EDGE_TILES * m), output_area + 28'(3000 + EDGE_TILES * m),
+             EDGE_TILES, 0, m == 3);
+      quiesce($sformatf("encodings edge deltas, mask %02h", core_enable));
+    end
     set_enable(8'hFF);
+
+    // Count the delta codes of the edge tiles in each slice
+    foreach (slice_codes[s, k])
+      slice_codes[s][k] = 0;
+    for (int t = 0; t < 4 * EDGE_TILES; t++) begin
+      tile_index = packed_area + 28'(3000 + t);
+      codes = ce_memory::read_entry(0, core_table_base + {8'd0, tile_index, 4'd0});
+      for (int j = 0; j < 32; j++)
+        slice_codes[tile_index % 6][codes[4*j +: 4]]++;
+    end
+    for (int s = 0; s < 6; s++) begin
+      note($sformatf("encodings: slice %0d took edge lines of codes 2 to 7 %0d %0d %0d %0d %0d %0d times",
+                     s, slice_codes[s][2], slice_codes[s][3], slice_codes[s][4], slice_codes[s][5],
+                     slice_codes[s][6], slice_codes[s][7]));
+      for (int k = 2; k <= 7; k++)
+        if (slice_codes[s][k] == 0)
+          fail($sformatf("encodings: no edge line of code %0d reached slice %0d", k, s));
+    end
 
     // Count the codes chosen
     foreach (code_count[k])
@@ -1117,6 +1264,26 @@ module ce_tb;
     quiesce("errors back-pressure");
     u_stream.cpl_ready_percent = 100;
     u_stream.gap_percent = 0;
+
+    // Stretches of write back-pressure
+    note("errors: compress tiles back to back with drains held by write back-pressure");
+    set_ports(20, 20);
+    prepare(spare + 28'd700, STALL_TILES, EDGES);
+    compress(spare + 28'd700, spare + 28'd800, STALL_TILES);
+    expand(spare + 28'd800, spare + 28'd900, STALL_TILES);
+    fork
+      begin
+        quiesce("errors held drains");
+      end
+      begin
+        while (!(u_stream.idle() && ports_idle())) begin
+          for (int p = 0; p < 6; p++)
+            w_ready_percent[p] = chance(50) ? 0 : random_range(50, 99);
+          wait_cycles(random_range(20, 120));
+        end
+      end
+    join
+    set_ports(20, 20);
 
     // Rejected descriptors between good ones
     set_ports(5, 5);
@@ -1223,7 +1390,7 @@ module ce_tb;
   task automatic wait_frame_byte(input int position);
     int waited = 0;
     while (u_ring.bytes_in_flight() != position) begin
-      @(posedge ring_clk);
+      @(posedge host_ring_clk);
       if (++waited > 2000)
         abort_run($sformatf("the ring host never reached byte %0d of a frame", position));
     end
@@ -1442,6 +1609,75 @@ module ce_tb;
     if (u_stream.completions != descriptors_done)
       fail("ring: completions counted twice");
     check_registers("ring");
+    test_scan_clock();
+  endtask
+
+  // Test mode moves the core and ring trees to scan_clk. Every clock is low at each switch of
+  // test_mode, so the clock muxes never see a short pulse.
+  task automatic test_scan_clock();
+    bit [39:0] value;
+    bit [1:0] status;
+    bit [63:0] response;
+    bit lost;
+    bit held_valid;
+    bit [7:0] held_data;
+    bit [1:0] held_handshake;
+    int number;
+
+    note("ring: test mode with clk and ring_clk stopped, frames on scan_clk");
+    wait_ring_cycles(20);
+    core_clock_on = 0;
+    ring_clock_on = 0;
+    #(RING_PERIOD_NS);
+    @(negedge scan_clk);
+    test_mode = 1;
+
+    // Every node on scan_clk
+    for (int node = 0; node < 7; node++)
+      for (int address = 0; address < 4; address++)
+        ring_read(node, 8'(address), value, status);
+    check_registers("ring test mode");
+    set_enable(8'h5C);
+    expect_register(0, REG_ENABLE, 40'h5C, 40'h5C, "ENABLE written in test mode");
+
+    // Stop scan_clk in mid-frame and run the functional clocks
+    note("ring: functional clocks running while scan_clk is stopped");
+    u_ring.gap_percent = 0;
+    u_ring.post(ce_frames::make(8'd3, REG_TILES_COMPRESSED, 2'd1, 0), number);
+    wait_frame_byte(5);
+    @(negedge scan_clk);
+    scan_clock_on = 0;
+    held_valid = ring_out_valid;
+    held_data = ring_out_data;
+    held_handshake = {desc_ready, cpl_valid};
+    core_clock_on = 1;
+    ring_clock_on = 1;
+    repeat (60) begin
+      @(posedge ring_clk);
+      if (ring_out_valid !== held_valid || ring_out_data !== held_data)
+        fail("ring: ring_out changed on ring_clk in test mode");
+      if ({desc_ready, cpl_valid} !== held_handshake)
+        fail("ring: desc_ready or cpl_valid moved on clk in test mode");
+    end
+    core_clock_on = 0;
+    ring_clock_on = 0;
+    #(RING_PERIOD_NS);
+    scan_clock_on = 1;
+    u_ring.wait_response(number, response, lost);
+    if (lost || response[19:18] != 2'd1 ||
+        !(response[63:24] == 40'(32'(tiles_compressed[2])) ||
+          response[63:24] == 40'(32'(good_compressed[2]))))
+      fail($sformatf("ring: frame held across the stopped scan_clk answered %016h", response));
+    u_ring.gap_percent = 30;
+
+    // Back to the functional clocks
+    wait_ring_cycles(4);
+    @(negedge scan_clk);
+    test_mode = 0;
+    core_clock_on = 1;
+    ring_clock_on = 1;
+    set_enable(8'hFF);
+    note("ring: test mode done");
   endtask
 
   // Random descriptors
