@@ -854,8 +854,8 @@ Where requests meet
    * - codes looked up for an expand tile
      - captured with the tile at the look-up, so a later fill or compress of
        another tile in the same entry cannot change them
-   * - a descriptor, a tile command, a tile done or a ring access that meets a
-     closed clock gate
+   * - a descriptor, a tile command, a tile done or a ring access that meets
+       a closed clock gate
      - cannot happen: the gate opens for a pending command, a waiting tile
        done or a pending crossing, and a ready output of a gated block is 0
        while its gate is closed

@@ -63,6 +63,16 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
 
+   * - `bench-2 <bench-2.rst>`_
+     - ce_top
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Open items
 ----------
 
