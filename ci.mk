@@ -4,10 +4,10 @@ CI_OUT  := build/ci
 SIGNOFF ?= signoff
 STA     ?= openroad
 
-.PHONY: ci ci-model ci-bench ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan
 
 # The README's test command
-ci: ci-model unit-benches ci-bench ci-flow ci-early ci-floorplan
+ci: ci-model unit-benches ci-bench ci-mutants ci-flow ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 # Reference model
@@ -23,6 +23,16 @@ ci-bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench \
 	    > $(CI_OUT)/$$level-bench.log 2>&1 || { tail -40 $(CI_OUT)/$$level-bench.log; exit 1; }; \
 	  tail -3 $(CI_OUT)/$$level-bench.log; \
+	done
+
+# Mutants of the RTL against the testbench at both levels
+ci-mutants:
+	@mkdir -p $(CI_OUT)
+	@for level in ce_slice ce_top; do \
+	  echo "ci-mutants: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 4 --only mutants --out $(CI_OUT)/$$level-mutants \
+	    > $(CI_OUT)/$$level-mutants.log 2>&1 || { tail -40 $(CI_OUT)/$$level-mutants.log; exit 1; }; \
+	  grep -E '^(PASS|FAIL|OPEN) ' $(CI_OUT)/$$level-mutants.log; tail -1 $(CI_OUT)/$$level-mutants.log; \
 	done
 
 # Constraints and taps of each level's placed layout
