@@ -42,3 +42,8 @@ word masks may always block), and 25 (slice 4's clock-gate enable stuck on,
 which the earlier random stream caught by chance and the current one does
 not). Whether 5, 7 and 19 change any output has not been proved. The control
 survivors 92, 95, 98, 99 and 100 have no test aimed at them yet.
+
+The slice's mutant check, whose mutants are drawn from the slice's own
+modules and run through the top's bench, caught 29 of 30 drawn mutants (one
+more proved equivalent) and 14 of 20 control mutants, the second exactly at
+its bar of 70%.
