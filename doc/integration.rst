@@ -166,11 +166,12 @@ Port budgets
      - 2.0 ns
      - 2.0 ns
      - the ``ring_clk`` port
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - ``scan_clk``
-     - 5.0 ns
-     - 5.0 ns
-     - the ``scan_clk`` port
+     - 2.0 ns
+     - 2.0 ns
+     - the clock arrival at the chains' ends, in ``scan_shift``; in ``func``
+       they carry no function and have no budget yet
 
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are asynchronous and are

@@ -599,44 +599,61 @@ timing with extracted parasitics must close across both levels with them.
 
    * - Ports
      - Clock
-     - Delay outside the slice
-     - Left inside
+     - Input delay
+     - Output delay
      - Reason
-   * - ``axi_*`` inputs and outputs
+   * - ``axi_*``
      - ``clk``
-     - 0.340 ns
-     - 0.378 ns
-     - 300 ps beyond the top's port and 40 ps of south-band buffer and wire
-   * - ``tcmd_*``, ``tdone_ready`` in, ``tcmd_ready``, ``tdone_valid``,
-       ``tdone_data`` out
+     - 340 ps
+     - 340 ps
+     - the top's 300 ps, 30 ps for the south band of port buffers and 10 ps
+       for the offset between the top's and the slice's mean clock arrival
+   * - ``tcmd_*``, ``tdone_ready``, ``rst_n``
      - ``clk``
-     - 0.370 ns
-     - 0.348 ns
-     - half a cycle each side, both ends registered
-   * - ``slice_busy``, ``ring_wake``
+     - 150 ps
+     - 
+     - a spine register right above the pin and at most 40 um of wire
+   * - ``tcmd_ready``, ``tdone_data``
      - ``clk``
-     - 0.550 ns
-     - 0.168 ns
-     - the enable register sees the trunk clock about 270 ps before the
-       slice's registers, so these come straight from a flip-flop
-   * - ``rst_n``
+     - 
+     - 250 ps
+     - room for the spine's logic behind the pin
+   * - ``tdone_valid``, ``slice_busy``
      - ``clk``
-     - 0.370 ns
-     - 0.348 ns
-     - from the last stage of the reset pipeline
-   * - ``ring_*``, ``ring_rst_n``
+     - 
+     - 400 ps
+     - the gate-enable registers on the trunk see the clock one gate and one
+       slice tree ahead of the slice's registers
+   * - ``ring_wake``
+     - ``clk``
+     - 
+     - 540 ps
+     - leaves 200 ps of the 740 ps crossing bound to the top's synchronizer
+   * - ``scan_in``, ``scan_out`` of chains 0 to 14
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - slice to slice, half the period each with room for the spine wire
+   * - ``ring_*``, ``scan_in``, ``scan_out`` of chain 15
      - ``ring_clk``
-     - 2.5 ns
-     - 2.478 ns
-     - half the ring period each side
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - ``scan_clk``
-     - 5.0 ns
-     - 4.978 ns
-     - half the shift period each side
+     - 2600 ps
+     - 2600 ps
+     - slice to slice on the ring clock
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 300 ps
+     - 
+     - from the top's ring reset synchronizer; it also crosses to the core
+   * - ``scan_en``
+     - ``clk``
+     - 300 ps
+     - 
+     - timed like a north input in the layout flow; held constant in
+       ``func`` and timed on the shift clock in ``scan_shift``
 
-The column "left inside" is the period less the outside delay and the 22 ps
-of setup uncertainty.
+Every minimum delay is 0, except -20 ps on the inputs that come from the
+neighbouring slice, for the offset of the two slice trees.
+
 
 Throughput
 ~~~~~~~~~~
