@@ -153,7 +153,7 @@ run or move a check to another one, change its row here too.
      - A compress tile followed by an expand tile in one slice holds read
        data while the compress drain uses write data, about 44 cycles a
        pair.
-     - More tiles in flight (now eight, see S4), and write data goes to a
+     - More tiles in flight (now six, see S4), and write data goes to a
        running expand before a compress drain. The one drain at a change of
        kind is stated.
      - ``+test=workload`` alternating compress and expand descriptors, with
@@ -208,7 +208,7 @@ run or move a check to another one, change its row here too.
        for write responses, a slice idles between tiles and misses full
        rate.
      - The in-flight limit is sized from the whole tile lifetime (about 340
-       cycles, eight tiles), and the supported write-response latency of
+       cycles, six tiles), and the supported write-response latency of
        100 cycles is stated.
      - ``+test=workload`` at 100 cycles of read latency and 100 cycles of
        write-response latency

@@ -60,7 +60,7 @@ that comes nearest 45,000 cells. Every figure below assumes 16.
        on misses. Table accesses have outstanding slots of their own, and a
        table write goes out in a write-data cycle that no data burst needs.
    * - ``tile_ctrl``
-     - Queues at least four tile commands and keeps up to eight tiles in
+     - Queues at least four tile commands and keeps up to six tiles in
        flight, in order. Looks up the entries of queued expand tiles ahead
        and captures each tile's 128 code bits and size sum. Orders an expand
        behind an earlier compress of the same tile. Gives write data to a
@@ -675,8 +675,9 @@ Full rate must hold with read latency and write-response latency of up to 100
 cycles each (review S4). A compress tile lives from its read address to its
 tile done for about 100 (read latency) + 64 (read beats) + 10 (pipeline) + 65
 (drain and table beat) + 100 (write response) = 339 cycles. At one tile per 64
-cycles that is 5.3 tiles at once, so ``tile_ctrl`` keeps up to eight tiles in
-flight. Only two of them hold a tile buffer. The change from a compress
+cycles that is 5.3 tiles at once, so ``tile_ctrl`` keeps up to six tiles in
+flight, with ten tile contexts so that at least four commands queue behind
+them. Only two of the tiles hold a tile buffer. The change from a compress
 run to an expand run in one slice costs one tile drain (review R12).
 
 Power and IR drop
