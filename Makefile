@@ -165,10 +165,12 @@ $(BUILD)/views/done: $(BUILD)/stamps/views
 
 # Measurements of a stage
 MEASURE_STAGE ?= 3_place
+MEASURE_LEFS  := $(addprefix --lef ,$(filter %.lef,$(BLOCK_VIEWS)))
+UTILIZATION_ce_slice := --target 56
 measure: $(BUILD)/$(MEASURE_STAGE).odb
-	python3 scripts/cell_counts.py $(BUILD)/$(MEASURE_STAGE).def
-	python3 scripts/slvt_share.py $(BUILD)/$(MEASURE_STAGE).def --max 0.25
-	python3 scripts/utilization.py $(BUILD)/$(MEASURE_STAGE).def --target 56
+	python3 scripts/cell_counts.py $(BUILD)/$(MEASURE_STAGE).def $(MEASURE_LEFS)
+	python3 scripts/slvt_share.py $(BUILD)/$(MEASURE_STAGE).def --max 0.25 $(MEASURE_LEFS)
+	python3 scripts/utilization.py $(BUILD)/$(MEASURE_STAGE).def $(UTILIZATION_$(BLOCK)) $(MEASURE_LEFS)
 
 # Picture of a stage, drawn from its DEF
 PICTURE_LEFS = $(filter %.lef,$(GDS_LEFS))

@@ -10,11 +10,12 @@ from layout_read import LayoutError, PHYSICAL_ONLY, fail, is_macro, master_sizes
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of a stage, such as build/ce_slice/3_place.def")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, such as build/ce_slice/views/ce_slice.lef")
     parser.add_argument("--depth", type=int, default=1, help="levels of the instance path to group by")
     args = parser.parse_args()
 
     try:
-        sizes = master_sizes()
+        sizes = master_sizes(extra=args.lef)
         layout = read_def(args.def_file)
     except LayoutError as error:
         fail(str(error))

@@ -21,10 +21,11 @@ def fail(message):
     sys.exit(1)
 
 
-def master_sizes(lef_files=None):
-    """Width and height in um of every LEF macro."""
+def master_sizes(lef_files=None, extra=()):
+    """Width and height in um of every LEF macro, the kit's and those of extra files."""
     if lef_files is None:
         lef_files = sorted(glob.glob(os.path.join(PLATFORM_DIR, "lef", "*.lef")))
+    lef_files = list(lef_files) + list(extra)
     sizes = {}
     for path in lef_files:
         name = None

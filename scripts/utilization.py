@@ -9,12 +9,13 @@ from layout_read import FILL, LayoutError, PHYSICAL_ONLY, fail, is_macro, master
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of a stage, such as build/ce_slice/3_place.def")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, such as build/ce_slice/views/ce_slice.lef")
     parser.add_argument("--target", type=float, help="planned utilization in percent")
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from the target in points")
     args = parser.parse_args()
 
     try:
-        sizes = master_sizes()
+        sizes = master_sizes(extra=args.lef)
         layout = read_def(args.def_file)
     except LayoutError as error:
         fail(str(error))

@@ -70,6 +70,9 @@ set clock_max_skew 30
 set cts_setup_margin 10
 set cts_hold_margin 10
 
+# Hold is repaired at the fast corner too, where the SRAM inputs need most
+set repair_corners {SS FF}
+
 # Routing
 set route_setup_margin 5
 set route_hold_margin 5

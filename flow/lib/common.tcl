@@ -56,14 +56,35 @@ proc block_liberty {corner} {
 }
 
 # Layout session
-proc read_kit {corner} {
+# One corner, or several for repairs that must hold at each (SS and FF)
+proc read_kit {corners} {
   read_lef [kit_tech_lef]
   foreach file [kit_cell_lefs $::vt_flavors] { read_lef $file }
   foreach file [macro_lefs $::macros] { read_lef $file }
   foreach file [block_lefs] { read_lef $file }
-  foreach file [kit_liberty $::vt_flavors $corner] { read_liberty $file }
-  foreach file [macro_liberty $::macros] { read_liberty $file }
-  foreach file [block_liberty $corner] { read_liberty $file }
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    foreach file [concat [kit_liberty $::vt_flavors $corner] [macro_liberty $::macros] [block_liberty $corner]] {
+      read_liberty {*}$option $file
+    }
+  }
+}
+
+# Corners of the stages behind the tree, where hold is repaired
+proc repair_corners {} {
+  return [expr {[info exists ::repair_corners] ? $::repair_corners : "SS"}]
+}
+
+# Parasitics of a routed stage, the same extraction for every corner
+proc read_parasitics {spef} {
+  set corners [repair_corners]
+  if {[llength $corners] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach corner $corners { read_spef -corner $corner $spef }
 }
 
 # Read the constraints and count the names in them that match nothing
@@ -86,8 +107,8 @@ proc set_layers {} {
   set_routing_layers -signal $range -clock $range
 }
 
-proc open_stage {name corner} {
-  read_kit $corner
+proc open_stage {name corners} {
+  read_kit $corners
   read_db $::build_dir/$name.odb
 }
 

@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 set_thread_count $::env(THREADS)
 
-open_stage 3_place SS
+open_stage 3_place [repair_corners]
 read_constraints
 set_layers
 set_dont_use $layout_dont_use
@@ -25,8 +25,9 @@ puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins off the tree"
 
 source flow/$block_name/clock.tcl
 
-# Hang each SRAM on the leaf net of the register tree whose driver is
-# nearest to its clock pin
+# Hang each SRAM on a buffer of its own beside the leaf buffer of the
+# register tree nearest to its clock pin, on the same net, since its clock
+# pin loads a leaf as much as ten registers do
 proc clock_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -63,14 +64,20 @@ foreach {pin net_name} $sram_pins {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best [$iterm getInst]
         set best_distance $distance
       }
     }
   }
-  $pin connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set sram [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree_buffer] "${sram}_clock_buffer"]
+  set net [odb::dbNet_create $block "${sram}_clock"]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock beside leaf %s, %.1f um from it" $sram [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Route the long clock wires from the north pins down the channel
@@ -86,6 +93,11 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the routes to come
 repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Hold buffers are weak and some drive long wires, so slews are repaired
+# behind them and hold once more behind that
+repair_design
 repair_timing -hold -hold_margin $cts_hold_margin
 hold_slvt_share
 detailed_placement

@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 set_thread_count $::env(THREADS)
 
-open_stage 5_route SS
+open_stage 5_route [repair_corners]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -24,7 +24,7 @@ save_stage 6_final
 # Extract and time the final layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+read_parasitics $build_dir/6_final.spef
 report_stage 6_final
 
 # Checks

@@ -13,6 +13,11 @@ set_dont_use $layout_dont_use
 # Repair goes on with the paths in reach when one path stays far off
 set_opt_config -close_reachable 1
 
+# A level of hardened blocks has room to spare, so its repair may buy speed
+# with area unless its settings give another price
+if {![info exists area_per_period] && [info exists blocks]} { set area_per_period 20 }
+if {[info exists area_per_period]} { set_opt_config -area_per_period $area_per_period }
+
 # First placement, by timing
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stage_hook global_place

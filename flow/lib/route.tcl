@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 set_thread_count $::env(THREADS)
 
-open_stage 4_cts SS
+open_stage 4_cts [repair_corners]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -16,6 +16,11 @@ global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Hold buffers are weak and some drive long wires, so slews are repaired
+# behind them and hold once more behind that
+repair_design
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -29,7 +34,7 @@ save_stage 5_route
 # Time the routed wires, since the estimates stand until the SPEF is read
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
-read_spef $build_dir/5_route.spef
+read_parasitics $build_dir/5_route.spef
 report_stage 5_route
 
 # Checks
