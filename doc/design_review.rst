@@ -93,7 +93,7 @@ run or move a check to another one, change its row here too.
        latency.
      - ``+test=expand_miss`` after an invalidate at 100 cycles of memory
        latency, measuring throughput
-     - open: 515.7 GB/s in bench-1
+     - passed in bench-3, 518.9 GB/s
    * - R7
      - high
      - After the other engine rewrites a table, an invalidate written over
@@ -158,7 +158,7 @@ run or move a check to another one, change its row here too.
        kind is stated.
      - ``+test=workload`` alternating compress and expand descriptors, with
        its rate printed
-     - passed in bench-1, 510.0 GB/s
+     - passed in bench-3, 515.2 GB/s
    * - R13
      - medium
      - With the ECO keyed on the entry alone, an expand of T = 60 that meets

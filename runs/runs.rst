@@ -72,6 +72,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `bench-3 <bench-3.rst>`_
+     - both
+     - RTL bench, expand rate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Open items
 ----------

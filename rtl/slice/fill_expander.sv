@@ -91,6 +91,7 @@ module fill_expander
   logic [1:0]   fifo_count;
   logic [511:0] fifo_low;
   logic [511:0] fifo_high;
+  logic [511:0] fifo_third;
 
   logic         line_fresh;
   logic         window_phase;
@@ -199,11 +200,15 @@ module fill_expander
   assign tile_retire = current_valid & !line_fresh & advance & window_phase & (line_index == 5'd31);
 
   // Take a beat while the buffer has room after this cycle's drop
-  assign beat_ready = beat_owned & (!fifo_count[1] | (window_early & (window_drop != 2'd0)));
+  assign beat_ready = beat_owned & ((fifo_count != 2'd3) | (window_early & (window_drop != 2'd0)));
   assign beat_take = beat_valid & beat_ready;
   assign window_issue = window_early & (line_ready | beat_take);
 
   // Beat buffer
+  // It holds three beats, as many as one line can span, so a tile's last beat
+  // can enter a cycle before the tile's last line starts. That cycle takes a
+  // table beat that returns between two bursts, which would otherwise hold
+  // back the next tile's first beat and cost a write cycle.
   assign fifo_drop = window_issue ? window_drop : 2'd0;
   assign fifo_kept = fifo_count - fifo_drop;
 
@@ -218,11 +223,18 @@ module fill_expander
   always_ff @(posedge clk) begin
     if (fifo_kept == 2'd0) begin
       fifo_low <= beat_data;
-    end else if (fifo_drop != 2'd0) begin
+    end else if (fifo_drop == 2'd1) begin
       fifo_low <= fifo_high;
+    end else if (fifo_drop == 2'd2) begin
+      fifo_low <= fifo_third;
     end
     if (fifo_kept == 2'd1) begin
       fifo_high <= beat_data;
+    end else if (fifo_drop == 2'd1) begin
+      fifo_high <= fifo_third;
+    end
+    if (fifo_kept == 2'd2) begin
+      fifo_third <= beat_data;
     end
   end
 
