@@ -1,0 +1,4 @@
+ce_slice_scan_tb.sv
+asap7_icg.sv
+../../models/fakeram7_64x256.sv
+../../models/fakeram_256x64.sv

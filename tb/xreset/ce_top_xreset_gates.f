@@ -1,0 +1,4 @@
+../scan/asap7_icg.sv
+../../models/fakeram7_64x256.sv
+../../models/fakeram_256x64.sv
+ce_top_xreset_tb.sv
