@@ -35,7 +35,9 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps stand 4.32 um apart, because at 5.4 um the rails under a
+# cluster of clock leaf buffers dropped 0.501% against the 0.5% bound
+set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Scan
