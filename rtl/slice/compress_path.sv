@@ -79,11 +79,14 @@ module compress_path #(
   // Carry each line's controls to the select stage
   localparam int LINE_STAGES = 5;
 
-  logic       line_valid       [LINE_STAGES+1];
-  logic       line_first       [LINE_STAGES+1];
-  logic       line_last        [LINE_STAGES+1];
-  logic [7:0] line_mask        [LINE_STAGES+1];
-  logic       line_tile_buffer [LINE_STAGES+1];
+  // Keep the stages in packed vectors. Sign-off's RTL reader numbers the
+  // elements of an unpacked array from the far end, so its names would pair
+  // stage 1 of the netlist with stage 4.
+  logic [LINE_STAGES:0]      line_valid;
+  logic [LINE_STAGES:0]      line_first;
+  logic [LINE_STAGES:0]      line_last;
+  logic [LINE_STAGES:0][7:0] line_mask;
+  logic [LINE_STAGES:0]      line_tile_buffer;
 
   assign line_valid[0]       = in_valid & beat_index[0];
   assign line_first[0]       = beat_index[5:1] == 5'd0;
