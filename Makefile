@@ -48,12 +48,19 @@ SECTIONS_place     := $(SECTIONS_floorplan) Placement
 SECTIONS_cts       := $(SECTIONS_place) Clock_tree
 SECTIONS_route     := $(SECTIONS_cts) Routing
 SECTIONS_final     := $(SECTIONS_route) Final
+SECTIONS_eco       := $(SECTIONS_final)
 SECTIONS_views     := $(SECTIONS_place)
 ALL_SECTIONS       := $(SECTIONS_final)
 
+# Last layout stage of each level: 6_eco where a level's final layout still
+# misses timing and the ECO stage repairs it
+FINAL_STAGE_ce_slice := 6_final
+FINAL_STAGE_ce_top   := 6_eco
+FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
+
 export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC
 
-.PHONY: all synth floorplan place cts route final gds views equiv measure picture checks \
+.PHONY: all synth floorplan place cts route final eco gds views equiv measure picture checks \
         ci-flow clean-block FORCE
 .DELETE_ON_ERROR:
 
@@ -65,7 +72,8 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
 final:     $(BUILD)/6_final.odb
-gds:       $(BUILD)/6_final.gds $(BUILD)/6_final.png
+eco:       $(BUILD)/6_eco.odb
+gds:       $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/$(FINAL_STAGE).png $(BUILD)/6_final.png
 views:     $(BUILD)/views/done
 
 # Content stamps
@@ -95,7 +103,7 @@ $(BLOCK_VIEWS):
 	$(MAKE) --no-print-directory BLOCK=$(word 2,$(subst /, ,$@)) views
 
 # Layout stages
-VIEW_SOURCE ?= 6_final
+VIEW_SOURCE ?= $(FINAL_STAGE)
 STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
                           flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(PNR_HOOKS)
 STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) \
@@ -106,10 +114,12 @@ STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/route.tcl $(PNR_HOOKS)
 STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/final.tcl $(PNR_HOOKS)
+STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(FLOW_COMMON) \
+                          flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS)
 STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(FLOW_COMMON) \
                           flow/lib/views.tcl $(PNR_HOOKS)
 
-$(foreach stage,floorplan place cts route final views,\
+$(foreach stage,floorplan place cts route final eco views,\
   $(eval $(call stamp,$(stage),$(STAGE_INPUTS_$(stage)),$(PNR_VERSION) $(THREADS) $(VIEW_SOURCE) $(DIE_SIZE))))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -127,6 +137,9 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final
 	$(call run_pnr,final,6_final)
 
+$(BUILD)/6_eco.odb: $(BUILD)/stamps/eco
+	$(call run_pnr,eco,6_eco)
+
 # Each layout stage writes its netlist beside its database
 $(BUILD)/%.v: $(BUILD)/%.odb
 	@test -f $@ || { echo "$@ is missing: remake $(BUILD)/$*.odb"; exit 1; }
@@ -138,21 +151,21 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 KIT_GDS    := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
 GDS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)) \
               $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(filter %.lef,$(BLOCK_VIEWS))
-GDS_LAYOUTS = $(KIT_GDS) $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/6_final.gds)
+GDS_LAYOUTS = $(KIT_GDS) $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/$(FINAL_STAGE_$(block)).gds)
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_merge.py
-	@echo "gds: $(BLOCK), merging $(words $(GDS_LAYOUTS)) layouts"
-	@$(RUN_TIMED) $(BUILD)/logs/6_final_gds.time klayout -zz -r scripts/gds_merge.py \
-	  -rd def_file=$(BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BUILD)/6_%.gds: $(BUILD)/6_%.odb scripts/gds_merge.py $(filter %.gds,$(GDS_LAYOUTS))
+	@echo "gds: $(BLOCK) 6_$*, merging $(words $(GDS_LAYOUTS)) layouts"
+	@$(RUN_TIMED) $(BUILD)/logs/6_$*_gds.time klayout -zz -r scripts/gds_merge.py \
+	  -rd def_file=$(BUILD)/6_$*.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(filter %.lef,$(GDS_LEFS)))) \
 	  -rd layouts=$(subst $(space),$(comma),$(strip $(GDS_LAYOUTS))) \
-	  -rd empty='^fakeram' -rd block_pins=1 > $(BUILD)/logs/6_final_gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
-	@grep '^gds:' $(BUILD)/logs/6_final_gds.log
-	@cat $(BUILD)/logs/6_final_gds.time
+	  -rd empty='^fakeram' -rd block_pins=1 > $(BUILD)/logs/6_$*_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_$*_gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/logs/6_$*_gds.log
+	@cat $(BUILD)/logs/6_$*_gds.time
 
 # Views, one session for each corner
 $(BUILD)/views/done: $(BUILD)/stamps/views
@@ -204,29 +217,36 @@ checks:
 	  done < $$file; \
 	done; exit $$status
 
-# Every level at full size, as far as the flow goes
+# Every level at full size, through detailed routing and the final layout
 #
-# The slice runs to its final layout and views, the top through placement,
-# which reads those views. Each level ends with the checks of its stages and
-# the equivalence of its last netlist with the RTL.
-CI_SLICE_STAGES := 2_floorplan 3_place 4_cts 5_route 6_final
-CI_TOP_STAGES   := 2_floorplan 3_place
+# The slice runs to its final layout, GDS and views, which the top reads, and
+# the top to its final layout and GDS. Where a level's last stage is the ECO
+# stage, that runs too, and its checks stand for those of routing and the
+# final stage, which it repeats on the repaired layout. Each level ends with
+# the checks of its stages, which fail on router markers and on negative
+# slack that signoff/pending does not list, and with the equivalence of its
+# last routed netlist with the RTL.
+CI_STAGES = 2_floorplan 3_place 4_cts $(if $(filter 6_eco,$(FINAL_STAGE_$(1))),6_eco,5_route 6_final)
 ci-flow:
-	@echo "ci-flow: ce_slice from synthesis to the final layout"
-	@$(MAKE) --no-print-directory BLOCK=ce_slice final gds views
-	@$(MAKE) --no-print-directory BLOCK=ce_slice checks CHECK_STAGES="$(CI_SLICE_STAGES)"
-	@echo "ci-flow: ce_slice equivalence of 6_final with the RTL"
-	@$(MAKE) --no-print-directory BLOCK=ce_slice equiv EQUIV_STAGE=6_final
-	@echo "ci-flow: ce_top from synthesis to placement"
-	@$(MAKE) --no-print-directory BLOCK=ce_top place
-	@$(MAKE) --no-print-directory BLOCK=ce_top checks CHECK_STAGES="$(CI_TOP_STAGES)"
-	@echo "ci-flow: ce_top equivalence of 3_place with the RTL"
-	@if $(MAKE) --no-print-directory BLOCK=ce_top equiv EQUIV_STAGE=3_place; then \
-	  if grep -q '^equiv_ce_top_3_place ' signoff/pending; then \
-	    echo "ci-flow: ce_top equivalence passes, so equiv_ce_top_3_place must leave signoff/pending"; exit 1; fi; \
-	elif grep -q '^equiv_ce_top_3_place ' signoff/pending; then \
-	  echo "ci-flow: ce_top equivalence not proved, open in signoff/pending"; \
-	else exit 1; fi
+	@for level in ce_slice ce_top; do \
+	  case $$level in ce_slice) stage=$(FINAL_STAGE_ce_slice); goals="gds views";; \
+	                  ce_top) stage=$(FINAL_STAGE_ce_top); goals="gds";; esac; \
+	  echo "ci-flow: $$level from synthesis to $$stage"; \
+	  $(MAKE) --no-print-directory BLOCK=$$level $$goals || exit 1; \
+	done
+	@$(MAKE) --no-print-directory BLOCK=ce_slice checks CHECK_STAGES="$(call CI_STAGES,ce_slice)"
+	@$(MAKE) --no-print-directory BLOCK=ce_top checks CHECK_STAGES="$(call CI_STAGES,ce_top)"
+	@for level in ce_slice ce_top; do \
+	  case $$level in ce_slice) stage=$(FINAL_STAGE_ce_slice);; ce_top) stage=$(FINAL_STAGE_ce_top);; esac; \
+	  key=equiv_$${level}_$$stage; \
+	  echo "ci-flow: $$level equivalence of $$stage with the RTL"; \
+	  if $(MAKE) --no-print-directory BLOCK=$$level equiv EQUIV_STAGE=$$stage; then \
+	    if grep -q "^$$key " signoff/pending; then \
+	      echo "ci-flow: $$level equivalence passes, so $$key must leave signoff/pending"; exit 1; fi; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "ci-flow: $$level equivalence not proved, open in signoff/pending"; \
+	  else exit 1; fi; \
+	done
 	@echo "ci-flow: pass"
 
 clean-block:

@@ -353,20 +353,21 @@ proc clock_root {iterm} {
   return none
 }
 
-# The next stage of a chain from a net: a flop's scan input, a slice's scan
-# pin or the chain's output port, also through buffers and inverters
+# The next stage of a chain from a net: a flop's scan input, a block's scan
+# input pin or the chain's output port, also through buffers, inverters and
+# the repeaters of long wires
 proc next_stage {net chain} {
   set waiting [list $net]
-  for {set depth 0} {$depth < 8 && [llength $waiting]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $waiting]} {incr depth} {
     set later {}
     foreach net $waiting {
-      if {"scan_out\[$chain\]" in [lmap port [$net getBTerms] {$port getName}]} { return [list end ""] }
+      if {"scan_out\[$chain\]" in [lmap port [$net getBTerms] {$port getName}]} { return [list end "" ""] }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} { return [list flop $inst] }
-        if {$pin eq "scan_in\[$chain\]" && [[$inst getMaster] isBlock]} { return [list block $inst] }
+        if {$pin eq "SI"} { return [list flop $inst $pin] }
+        if {[[$inst getMaster] isBlock] && [string match {scan_in*} $pin]} { return [list block $inst $pin] }
         if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL" && $out ne ""} { lappend later $out }
@@ -375,51 +376,113 @@ proc next_stage {net chain} {
     }
     set waiting $later
   }
-  return [list none ""]
+  return [list none "" ""]
+}
+
+# Chains inside a hardened block, from the stitching report in the block's
+# own build folder unless BLOCK_CHAINS names another
+set block_chains [dict create]
+set chains_file ""
+if {[info exists ::env(BLOCK_CHAINS)]} {
+  set chains_file $::env(BLOCK_CHAINS)
+} else {
+  foreach inst $blocks {
+    if {[[$inst getMaster] findMTerm {scan_in[0]}] ne "NULL"} {
+      set chains_file build/[[$inst getMaster] getName]/scan_chains.txt
+    }
+  }
+}
+if {$chains_file ne "" && [file exists $chains_file]} {
+  puts "check_floorplan: chains inside the blocks from $chains_file"
+  set channel [open $chains_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "#*" $line] || [llength $line] < 3} { continue }
+    dict set block_chains [lindex $line 0] [list [lindex $line 1] [lindex $line 2]]
+  }
+  close $channel
 }
 
 if {$check_chains} {
   set broken {}
   set mixed {}
   set lengths {}
+  set block_names {}
+  foreach inst $blocks {
+    if {[[$inst getMaster] findMTerm {scan_in[0]}] ne "NULL"} { lappend block_names [$inst getName] }
+  }
+  set block_names [lsort -dictionary $block_names]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set domains {}
     set length 0
+    set inside 0
+    set visited {}
     set ended 0
+    set fault ""
     set seen [dict create]
     while {$net ne "NULL" && $net ne ""} {
-      lassign [next_stage $net $chain] kind inst
+      lassign [next_stage $net $chain] kind inst pin
       if {$kind eq "end"} {
         set ended 1
         break
       }
-      if {$kind eq "none" || [dict exists $seen $inst]} { break }
+      if {$kind eq "none"} {
+        set fault "ends in an open net"
+        break
+      }
+      if {[dict exists $seen $inst]} {
+        set fault "loops back to [$inst getName]"
+        break
+      }
       dict set seen $inst 1
       if {$kind eq "flop"} {
         lappend domains [clock_root [$inst findITerm CLK]]
         incr length
         set net [[$inst findITerm QN] getNet]
-      } else {
-        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        continue
       }
+
+      # Through a block: in at the chain's own scan input, out at its output
+      if {$pin ne "scan_in\[$chain\]"} {
+        set fault "enters [$inst getName] at $pin"
+        break
+      }
+      lappend visited [$inst getName]
+      if {[dict exists $block_chains $chain]} {
+        lassign [dict get $block_chains $chain] block_domain block_length
+        incr inside $block_length
+        set ring_domain [expr {$block_domain eq $scan_ring_clock}]
+        if {$ring_domain != ($chain == $ring_chain)} {
+          lappend mixed "$chain {[$inst getName] $block_domain}"
+        }
+      }
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
     }
-    lappend lengths $length
-    if {!$ended || $length == 0} { lappend broken $chain }
+    if {$ended && [llength $block_names] && $visited ne $block_names} {
+      set fault "passes the blocks [join $visited ,], not [join $block_names ,]"
+    }
+    lappend lengths [expr {$length + $inside}]
+    if {!$ended || $fault ne "" || $length + $inside == 0} {
+      lappend broken "$chain ([expr {$fault eq "" ? "no flops" : $fault}])"
+    }
     set domain($chain) [lsort -unique $domains]
     if {[llength $domain($chain)] > 1} { lappend mixed "$chain {$domain($chain)}" }
   }
 
-  # The ring chain on its own domain, the core chains on one other
+# The ring chain on its own domain, the core chains on one other
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set core_chain [expr {$ring_chain == 0 ? 1 : 0}]
     if {[llength $domain($chain)] != 1} { continue }
     set same [expr {$domain($chain) eq $domain($core_chain)}]
     if {$chain == $ring_chain ? $same : !$same} { lappend mixed "$chain {$domain($chain)}" }
   }
+  set through ""
+  if {[llength $block_names]} {
+    set through [expr {[dict size $block_chains] ? " through [llength $block_names] blocks" : " through [llength $block_names] blocks, their own flops not counted"}]
+  }
   item chains_present [expr {[llength $broken] == 0}] \
-    "$scan_chains chains of [join $lengths { }] flops, [llength $broken] not reaching scan_out[expr {[llength $broken] ? ": [join $broken { }]" : ""}]"
+    "$scan_chains chains of [join $lengths { }] flops$through, [llength $broken] broken[expr {[llength $broken] ? ": [some $broken]" : ""}]"
   item chains_domains [expr {[llength $mixed] == 0}] \
     "[llength $mixed] chains mixing clock domains[expr {[llength $mixed] ? ": [some $mixed]" : ""}]"
 } else {

@@ -5,8 +5,8 @@ design = "designs/ce_top.json"
 
 [files]
 synth = "build/ce_top/1_synth.v"
-def = "build/ce_top/6_final.def"
-gds = "build/ce_top/6_final.gds"
+def = "build/ce_top/6_eco.def"
+gds = "build/ce_top/6_eco.gds"
 
 # Modes
 [[mode]]
@@ -23,16 +23,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# Scan ports in functional operation, which nothing outside drives or samples
+# Scan ports in functional operation, driven and sampled at the west end like
+# the other west-end ports: the core chains' inputs leave slice 0 its own
+# 400 ps scan budget, and the ring chain takes the ring's 2.0 ns
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.400]
 
 # Shift budgets, the functional ones kept and the tester's for the chains
 [[timing.port]]
@@ -92,10 +94,10 @@ model = ["models/fakeram_256x64.sv"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flops are swapped for scan flops after the floorplan and each of the 16 chains is stitched through the spine and then slices 0 to 5, so the RTL has the scan ports with scan_out tied low."
+reason = "The flops are swapped for scan flops after the floorplan and each of the 16 chains is stitched through slices 0 to 5 and then back west through the spine, so the RTL has the scan ports with scan_out tied low. The RTL ties the slices' scan inputs low and the layout drives them from the chains; with the scan enable low no slice register reads them, which the slice's own rtl check shows."
 
 # Port resets
 [[crossing]]

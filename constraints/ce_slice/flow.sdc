@@ -102,12 +102,20 @@ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Scan enable
 # The layout flow leaves the scan enable free, so that it gets a port buffer
-# and a tree and the shift paths get hold repair on the functional trees. It
-# is timed against clk like a north input from the spine, where the top adds
-# up to 300 ps of wire from its west end. Its paths to ring flops fall under
-# the crossing bounds below. In the sign-off modes it is held by case analysis.
+# and a tree and the shift paths get hold repair on the functional trees. Its
+# hold is timed against clk like a north input from the spine.
 set_input_delay {*}$core -max 300 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# The scan enable changes only while the clocks are stopped between shift and
+# capture, so no clk edge launches it. In the layout flow it is bounded to half
+# of the 10 ns shift period instead, which replaces its clk and crossing bounds
+# and keeps its hold checks. The sign-off modes hold it by case analysis and
+# leave this bound out.
+if {![info exists scan_enable_held]} {
+  # Scan enable, half the shift period
+  set_max_delay 5000 -from [get_ports scan_en]
+}
 
 # Ring wake, captured at the top by a core synchronizer. The output delay on
 # clk leaves the slice 200 ps of the 740 ps crossing bound below.

@@ -88,26 +88,39 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports, west end
-# Nothing drives or samples the scan ports in functional operation, so they
-# take no outside budget. Their delays only keep the paths timed.
-set_input_delay {*}$core -max 0 $core_scan_in
+# The tester drives and samples the chains at the spine's west end, like the
+# other west-end ports, and the ring chain takes the ring's 2.0 ns. A core
+# chain leaves from a spine register at the west end and takes the descriptor
+# stream's 400 ps. It enters slice 0 straight from its port, and the slice's
+# own scan input budget of 400 ps leaves the tester 250 ps of the cycle once
+# the wire from the west end is counted.
+set_input_delay {*}$core -max 250 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 0 $ring_scan_in
+set_input_delay {*}$ring -max 2000 $ring_scan_in
 set_input_delay {*}$ring -min 0 $ring_scan_in
-set_output_delay {*}$ring -max 0 $ring_scan_out
+set_output_delay {*}$ring -max 2000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # Scan enable
 # The layout flow leaves test_mode and the scan enable free, so that both get
 # a port buffer, the scan enable gets its tree and the shift paths get hold
-# repair on the functional trees. The scan enable is timed against clk from
-# the west end, with no outside budget, to every slice pin and clock gate.
-# test_mode reaches only the select of the two root muxes. In the sign-off
-# modes both are held by case analysis.
+# repair on the functional trees. Its hold is timed against clk from the west
+# end to every slice pin and clock gate. test_mode reaches only the select of
+# the two root muxes. In the sign-off modes both are held by case analysis.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# The scan enable changes only while the clocks are stopped between shift and
+# capture, so no clk edge launches it. In the layout flow it is bounded to half
+# of the 10 ns shift period instead, which replaces its clk and crossing bounds
+# and keeps its hold checks. The sign-off modes hold it by case analysis and
+# leave this bound out.
+if {![info exists scan_enable_held]} {
+  # Scan enable, half the shift period
+  set_max_delay 5000 -from [get_ports scan_en]
+}
 
 # Port resets
 #

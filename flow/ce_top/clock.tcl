@@ -1,25 +1,32 @@
 # ce_top clock trees
 
-# Clock nets: the outputs of the two root muxes and of every clock gate. The
-# tree builder does not trace through the muxes, and a gated net gets a tree
-# only if it is listed.
-set clock_nets {}
+# Clock nets by the gates that drive them. The tree builder does not trace
+# through the root muxes, and a gated net gets a tree only if it is listed.
+set inferred_nets {}
+set segment_nets {}
 foreach inst [get_cells -hierarchical *] {
-  set cell [get_property $inst ref_name]
-  if {[string match ICG* $cell]} {
-    lappend clock_nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-  }
+  if {![string match ICG* [get_property $inst ref_name]]} { continue }
+  set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set name [get_full_name $inst]
+  if {[string match *u_slice_gate* $name]} { continue }
+  if {[string match *u_segment_gate* $name]} { lappend segment_nets $net } else { lappend inferred_nets $net }
 }
+set root_nets {}
 foreach mux [list u_clock.u_core_mux.u_mux u_clock.u_ring_mux.u_mux] {
-  lappend clock_nets [get_nets -of_objects [get_pins $mux/Y]]
+  lappend root_nets [get_nets -of_objects [get_pins $mux/Y]]
 }
 
-# Build the core tree from its root mux through the trunk taps and the gates
-# beside them, and the ring tree from its own mux. The slices' clock pins are
-# sinks whose insertion delay comes from their timing views, so the tree
-# builder balances the spine's registers against the slices' own registers.
-clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -balance_levels
+# Build the trees from the leaves up: first behind the gates that synthesis
+# inferred, then behind each spine segment's gate, then from the root muxes.
+# Each pass balances its sinks against the trees already built below them,
+# where one pass over every net left the segments 200 to 400 ps late. The
+# slice gates are not listed, so each drives its slice's clock pin directly
+# and the root tree counts the slice's own insertion delay from its view.
+set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew]
+clock_tree_synthesis -clk_nets $inferred_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $segment_nets {*}$tree_options
+clock_tree_synthesis -clk_nets $root_nets {*}$tree_options
 
 # Route the long trunk wires along the spine
 repair_clock_nets

@@ -44,9 +44,12 @@ foreach inst [$block getInsts] {
 }
 
 # Size the die: one row of slices with plain channels, the band of AXI port
-# buffers below it and the spine above it. The channel stays on the M5 pitch,
-# so every slice's pins land on the top's tracks.
-set channel [snap_down $channel_width $m5_pitch]
+# buffers below it and the spine above it. The slices stand on a pitch that
+# is a multiple of both the site and the M5 track pitch, so that every
+# slice's pins land on the top's tracks, and the channel takes what is left
+# of its width.
+set slice_step [snap_down [expr {$slice_width + $channel_width}] [expr {8 * $site_width}]]
+set channel [expr {$slice_step - $slice_width}]
 set row_width [expr {$slice_count * $slice_width + ($slice_count - 1) * $channel}]
 set spine_height [snap_up [expr {$cell_area * $cell_growth / $spine_utilization / $row_width}] [expr {8 * $row_height}]]
 set spine_height [expr {max($spine_height, $spine_min_height)}]
@@ -152,9 +155,11 @@ if {[llength $unplaced] > 0} {
   error "floorplan: ports without a place: [lrange $unplaced 0 9]"
 }
 
-# Taps, with rows cut around the slices
+# Taps, with rows cut around the slices. The row pieces left in the channels
+# are too narrow to keep, so the channels get no end caps under their
+# blockages and stay free for wires.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Put each slice's clock gate, its spine segment's gate and their enable
 # registers at the trunk's tap right above the slice's clock pin, so that
@@ -202,11 +207,15 @@ proc place_beside {names x y} {
   }
 }
 
-# Instances by the start of their RTL name; the database escapes the brackets
-proc names_from {prefix} {
+# Instances by the start of their RTL name and by master; the database
+# escapes the brackets
+proc names_from {prefix {masters *}} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} { lappend names [$inst getName] }
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 &&
+        [string match $masters [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
   }
   return [lsort -dictionary $names]
 }
@@ -216,14 +225,20 @@ set index 0
 foreach inst $slices {
   set origin [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
   set tap [expr {$origin + [dict get $pin_x clk] - 1.0}]
-  set gates [concat [names_from "u_clock.g_tap\[$index\].u_slice_gate."] [names_from "u_clock.g_tap\[$index\].u_segment_gate."]]
-  set enables [concat [names_from "u_clock.slice_enable\[$index\]"] [names_from "u_clock.segment_enable\[$index\]"]]
-  if {[llength $gates] != 2 || [llength $enables] != 2} {
-    error "floorplan: expected two gates and two enable registers at tap $index, found {$gates} {$enables}"
+  set gates [concat [names_from "u_clock.g_tap\[$index\].u_slice_gate." ICG*] \
+    [names_from "u_clock.g_tap\[$index\].u_segment_gate." ICG*]]
+  set enables [concat [names_from "u_clock.slice_enable\[$index\]" *DF*] \
+    [names_from "u_clock.segment_enable\[$index\]" *DF*]]
+  set reset [names_from "u_clock.tap_rst_n\[$index\]" *DF*]
+  if {[llength $gates] != 2 || [llength $enables] != 2 || [llength $reset] != 1} {
+    error "floorplan: expected two gates, two enable registers and a reset stage at tap $index, found {$gates} {$enables} {$reset}"
   }
   place_beside $gates $tap $row_start
   place_beside $enables $tap [expr {$row_start + $row_height}]
-  puts [format "floorplan: tap %d at %.2f um with %s" $index $tap [concat $gates $enables]]
+
+  # Put the reset stage of this tap beside the slice's rst_n pin
+  place_beside $reset [expr {$origin + [dict get $pin_x rst_n]}] [expr {$row_start + 2 * $row_height}]
+  puts [format "floorplan: tap %d at %.2f um with %s" $index $tap [concat $gates $enables $reset]]
   incr index
 }
 place_beside [concat [names_from u_clock.u_core_mux.] [names_from u_clock.u_ring_mux.]] [expr {$core_left + 1.0}] $row_start

@@ -23,7 +23,7 @@ set slice_count 6
 set channel_width 12.0
 set core_margin 1.08
 set south_band 10.8
-set spine_min_height 17.28
+set spine_min_height 30.24
 set spine_utilization 0.40
 set cell_growth 1.30
 set routing_layers {M1 M7}
@@ -33,6 +33,7 @@ set west_pin_layers {M4 M6}
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set row_min_width 14.0
 
 # Power grid
 set rail_width 0.018
@@ -60,6 +61,7 @@ set scan_inverter INVx1_ASAP7_75t_L
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_trunk_buffer BUFx12_ASAP7_75t_L
 set scan_enable_fanout 24
+set scan_trunk_fanout 6
 
 # Layout cells
 set layout_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* ICGx*DC_*}
@@ -72,11 +74,14 @@ set clock_wire_layer M5
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_max_skew 30
 set cts_setup_margin 10
 set cts_hold_margin 10
+
+# Hold is repaired at the fast corner too
+set repair_corners {SS FF}
 
 # Routing
 set route_setup_margin 5

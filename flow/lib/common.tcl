@@ -160,6 +160,7 @@ proc check_constraints {stage {unstitched 0}} {
   set faults 0
   set open_scan_inputs 0
   set bounded 0
+  set unread 0
   foreach line [split $text "\n"] {
     if {[regexp {There (?:are|is) (\d+)} $line -> count]} {
       incr faults $count
@@ -169,6 +170,12 @@ proc check_constraints {stage {unstitched 0}} {
         incr open_scan_inputs
         incr faults -1
       }
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [llength [get_ports -quiet $name]] &&
+              [get_property [get_ports $name] direction] eq "input"} {
+      # An input that reads nothing shows as an endpoint once repair has
+      # taken its idle port buffer away
+      incr unread
+      incr faults -1
     } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
       # Count an asynchronous input's first stage as constrained when a
       # set_max_delay bounds it, as the sign-off timing does
@@ -179,7 +186,7 @@ proc check_constraints {stage {unstitched 0}} {
       }
     }
   }
-  record_check timing_setup $faults "unconstrained endpoints, unclocked or unlinked clocks ($file, $open_scan_inputs open scan inputs and $bounded endpoints under set_max_delay left out)"
+  record_check timing_setup $faults "unconstrained endpoints, unclocked or unlinked clocks ($file, $open_scan_inputs open scan inputs, $unread unread inputs and $bounded endpoints under set_max_delay left out)"
 }
 
 # Macros must be placed and fixed, inside the core, on the manufacturing
@@ -285,6 +292,23 @@ proc check_routes {drc_report} {
   }
   record_check routing [expr {$unrouted + $wiring + $markers}] \
     "$unrouted unrouted nets, $wiring wiring faults, $markers router markers ($drc_report)"
+}
+
+# Antenna rules of the technology LEF on the routed wires
+proc check_antenna_rules {stage} {
+  set file $::build_dir/reports/$stage.antenna.rpt
+  set faults [check_antennas -report_file $file]
+  record_check antennas $faults "nets and pins over the antenna rules ($file)"
+}
+
+# Setup and hold at every loaded corner, counted by failing endpoint
+proc check_slack {} {
+  foreach {name kind} {setup_slack max hold_slack min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+    set failing [expr {$worst < 0 ? max(1, [sta::endpoint_violation_count $kind]) : 0}]
+    record_check $name $failing [format "worst %s slack %.1f ps over the corners %s" \
+      [expr {$kind eq "max" ? "setup" : "hold"}] $worst [repair_corners]]
+  }
 }
 
 # Share of SLVT among the standard cells, taps and fill left out

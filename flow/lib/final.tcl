@@ -33,4 +33,6 @@ check_macros
 check_cells 6_final
 check_supplies
 check_routes $drc_report
+check_antenna_rules 6_final
+check_slack
 write_checks 6_final

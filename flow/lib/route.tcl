@@ -12,7 +12,7 @@ set_layers
 set_dont_use $layout_dont_use
 
 # Global routes, then repair on their wires
-global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt
+global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
@@ -29,6 +29,12 @@ stage_hook global_route
 # Tracks
 set drc_report $build_dir/reports/5_route.drc.rpt
 detailed_route -output_drc $drc_report
+
+# Bridge the nets over the antenna rules and route them again
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $drc_report
+}
 save_stage 5_route
 
 # Time the routed wires, since the estimates stand until the SPEF is read
@@ -43,4 +49,6 @@ check_macros
 check_cells 5_route
 check_supplies
 check_routes $drc_report
+check_antenna_rules 5_route
+check_slack
 write_checks 5_route

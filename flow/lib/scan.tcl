@@ -258,15 +258,11 @@ proc order_stripe {places} {
   return $order
 }
 
-# Order one band of flops east along its north half and back west along its
-# south half, so that a chain starts and ends at the west end
+# Order one band of flops from east to west, so that a chain that comes
+# back from the far block ends at the west end
 proc order_band {places} {
-  set by_y [lsort -real -index 2 $places]
-  set half [expr {[llength $by_y] / 2}]
-  set east [lsort -real -index 1 [lrange $by_y $half end]]
-  set west [lsort -real -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
   set order {}
-  foreach item [concat $east $west] { lappend order [lindex $item 0] }
+  foreach item [lsort -real -decreasing -index 1 $places] { lappend order [lindex $item 0] }
   return $order
 }
 
@@ -430,8 +426,10 @@ proc port_place {name} {
 }
 
 # Stitch the chains by place: ring flops in one chain, core flops in the
-# rest. Below a top, chain i runs through the top's own flops and then
-# through chain i of each hardened block in name order.
+# rest. In a top, chain i runs from its port through chain i of each
+# hardened block in name order, west to east, and then back west through
+# the top's own flops to its output port. A chain that ended in the far
+# block would need a wire back across the whole top within one cycle.
 proc stitch_scan_chains {report} {
   set block [ord::get_db_block]
   set ring_flops {}
@@ -464,8 +462,15 @@ proc stitch_scan_chains {report} {
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set domain [expr {$chain == $::ring_chain ? $::scan_ring_clock : $core_domain}]
     set order [settle_chain_end [lindex $chains $chain] $domain]
-    set in_net [port_net "scan_in\[$chain\]"]
-    set previous $in_net
+    set previous [port_net "scan_in\[$chain\]"]
+    set names {}
+    foreach slice $slices {
+      set slice_in [block_scan_pin $slice "scan_in\[$chain\]"]
+      set slice_out [block_scan_pin $slice "scan_out\[$chain\]"]
+      $slice_in connect $previous
+      set previous [net_of $slice_out "[$slice getName]_scan_out_$chain"]
+      lappend names [$slice getName]
+    }
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
@@ -477,33 +482,10 @@ proc stitch_scan_chains {report} {
     if {$length} {
       set near [[lindex $order end] getLocation]
     } else {
-      set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-      set near [list [$box xMin] [$box yMin]]
+      set near [port_place "scan_out\[$chain\]"]
     }
     set out_net [free_port_net "scan_out\[$chain\]"]
-    set names {}
-    foreach slice $slices {
-      set slice_in [block_scan_pin $slice "scan_in\[$chain\]"]
-      set slice_out [block_scan_pin $slice "scan_out\[$chain\]"]
-      if {[llength $names] == 0} {
-        set segment [odb::dbNet_create $block "scan_segment_$chain"]
-        segment_driver "scan_segment_driver_$chain" $previous $segment $length $near
-        set previous $segment
-      }
-      $slice_in connect $previous
-      set previous [net_of $slice_out "[$slice getName]_scan_out_$chain"]
-      lappend names [$slice getName]
-      set length 0
-      set near [pin_place $slice_out]
-    }
-    if {[llength $slices]} {
-      set end [lay_repeaters $previous $near [port_place "scan_out\[$chain\]"] "scan_out_repeater_$chain" 0 $out_net]
-      if {$end ne $out_net} {
-        segment_driver "scan_out_driver_$chain" $previous $out_net $length $near
-      }
-    } else {
-      segment_driver "scan_out_driver_$chain" $previous $out_net $length $near
-    }
+    segment_driver "scan_out_driver_$chain" $previous $out_net $length $near
     puts $channel [format "%d %s %d %s %s %s %s" $chain $domain [llength $order] \
       [expr {[llength $order] % 2 ? "inverted_at_end" : "direct"}] \
       [expr {[llength $order] ? [[lindex $order 0] getName] : "-"}] \

@@ -1,0 +1,104 @@
+# ECO stage
+
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+source flow/$block_name/eco.tcl
+set_thread_count $::env(THREADS)
+
+open_stage 6_final [repair_corners]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_layers
+set_dont_use $layout_dont_use
+read_parasitics $build_dir/6_final.spef
+report_stage 6_final_before_eco
+
+# Take out the fill and decap cells, which leave no room for new cells
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed fill and decap cells taken out"
+
+# Masters of the placed cells before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+}
+
+# Repair on the extracted wires of the final layout
+global_route -start_incremental
+
+# Hold buffers that the repair at global routing put on paths that now miss
+# setup come out first, since the extracted wires may need fewer of them.
+# The hold repair behind puts back what hold still needs. Each round repeats
+# both on the slack that the last one left.
+proc hold_buffers_on_failing_paths {count} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || ![string match hold* [get_full_name $cell]]} { continue }
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} { lappend found [get_full_name $cell] }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$eco_setup} {
+    set hold_buffers [hold_buffers_on_failing_paths $eco_path_count]
+    puts "eco: round $round, [llength $hold_buffers] hold buffers on paths that miss setup"
+    if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$eco_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  puts [format "eco: round %d ends with setup %.1f ps and hold %.1f ps" $round \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+# Legalize with every unchanged cell held, so that only new and resized
+# cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+# Tracks for the touched nets, then fill as in the final stage
+set drc_report $build_dir/reports/6_eco.drc.rpt
+detailed_route -output_drc $drc_report
+filler_placement $fill_cells
+global_connect
+detailed_route -check_only -output_drc $drc_report
+
+# Write the database before extraction, which drops the router's patches
+save_stage 6_eco
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_parasitics $build_dir/6_eco.spef
+report_stage 6_eco
+
+# Checks
+check_constraints 6_eco
+check_macros
+check_cells 6_eco
+check_supplies
+check_routes $drc_report
+check_antenna_rules 6_eco
+check_slack
+write_checks 6_eco
