@@ -24,7 +24,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port groups
-set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_read_data [get_ports axi_rdata*]
+set axi_controls [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* axi_arready axi_rvalid axi_rid* axi_rresp* axi_rlast}]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set command_inputs [get_ports {tcmd_valid tcmd_data* tdone_ready rst_n}]
 set command_outputs [get_ports {tcmd_ready tdone_data*}]
@@ -53,7 +54,12 @@ set ring [at_mean_arrival ring_clk]
 #
 # The AXI pins face the top's south ports across one band of port buffers, so
 # they take the top's 300 ps, 30 ps for the band at SS and 10 ps for the offset
-# between the top's mean clock arrival and the slice's. The north pins face
+# between the top's mean clock arrival and the slice's. The AXI inputs other
+# than read data feed logic ahead of their registers, and take 40 ps more on
+# the late side and 50 ps on the early side, because the top's tree clocks its
+# own registers about 60 ps ahead of the slice's and the 5% derate on clock
+# paths of some 800 ps moves each edge by about 40 ps. Read data goes straight
+# into its registers, and the top repairs its hold. The north pins face
 # spine registers right above them: an input comes after a spine flop and at
 # most 40 um of wire (150 ps), an output leaves the spine 250 ps for its logic,
 # and the two that feed the gate enables leave it 400 ps, since those enable
@@ -63,8 +69,10 @@ set ring [at_mean_arrival ring_clk]
 # 20 ps of early data for the offset of the two slice trees.
 
 # AXI, south edge
-set_input_delay {*}$core -max 340 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
+set_input_delay {*}$core -max 340 $axi_read_data
+set_input_delay {*}$core -min 0 $axi_read_data
+set_input_delay {*}$core -max 380 $axi_controls
+set_input_delay {*}$core -min -50 $axi_controls
 set_output_delay {*}$core -max 340 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 

@@ -30,7 +30,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port groups
-set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_read_data [get_ports axi_rdata*]
+set axi_controls [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* axi_arready axi_rvalid axi_rid* axi_rresp* axi_rlast}]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set command_inputs [get_ports {tcmd_valid tcmd_data* tdone_ready rst_n}]
 set command_outputs [get_ports {tcmd_ready tdone_data*}]
@@ -71,8 +72,10 @@ set_output_delay {*}$ring -max 5200 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # AXI, south edge
-set_input_delay {*}$core -max 340 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
+set_input_delay {*}$core -max 340 $axi_read_data
+set_input_delay {*}$core -min 0 $axi_read_data
+set_input_delay {*}$core -max 380 $axi_controls
+set_input_delay {*}$core -min -50 $axi_controls
 set_output_delay {*}$core -max 340 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 

@@ -229,8 +229,11 @@ proc flop_clock {inst} {
   return [lsort -unique $names]
 }
 
-# A synchronizer's first stage reads a flop of another clock
+# A synchronizer's first stage reads a flop of another clock. The reset
+# synchronizers read a reset port, which the fan-in search passes over, so
+# they are known by the register name that the RTL gives every first stage.
 proc first_stage {inst domain} {
+  if {[string match *first_stage* [$inst getName]]} { return 1 }
   set data [sta::db_to_sta_pin [$inst findITerm D]]
   foreach start [get_fanin -to $data -startpoints_only -flat] {
     if {[$start is_top_level_port]} { continue }
