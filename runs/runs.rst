@@ -81,6 +81,24 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `signoff-slice-1 <signoff-slice-1.rst>`_
+     - ce_slice
+     - whole sign-off
+     - +17.0 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 12,049 um2 of cells
+   * - `top-3 <top-3.rst>`_
+     - ce_top
+     - ECO, GDS
+     - +3.0 ps
+     - 0
+     - +6.8 ps
+     - 1 track
+     - 0
+     - 217,587 um2 with the slices
 
 Open items
 ----------
