@@ -65,6 +65,7 @@ module fill_expander
   logic         window_issue;
   logic         window_early;
   logic         tile_retire;
+  logic         tile_ending;
   logic         tile_take;
   logic         current_load_new;
   logic         waiting_load_new;
@@ -97,6 +98,11 @@ module fill_expander
   logic         window_phase;
   logic [4:0]   line_index;
   logic [4:0]   line_after;
+  logic [5:0]   window_count;
+  logic [12:0]  last_size;
+  logic         front_now;
+  logic         front_after;
+  logic         front_whole;
   logic [12:0]  line_start;
   logic [3:0]   line_code;
   logic [1:0]   need_head;
@@ -130,7 +136,14 @@ module fill_expander
   assign advance = !out_valid | out_ready;
 
   // Tile acceptance
-  assign tile_ready = !waiting_valid;
+  // The next tile is taken only near the end of the current one. Its first
+  // read beat can be taken at the pins two cycles later, and its first line
+  // must then issue within three cycles of that beat. So four windows may
+  // remain after this cycle once line 30 is in the buffer, and three before,
+  // because a late beat of line 30 holds back both of its windows.
+  assign window_count = {line_index, window_phase};
+  assign tile_ending = !line_fresh & ((window_count >= 6'd61) | (front_whole & ((window_count == 6'd60) | ((window_count == 6'd59) & advance))));
+  assign tile_ready = !waiting_valid & (!current_valid | tile_ending);
   assign tile_take = tile_valid & tile_ready;
   assign current_load_new = tile_take & (!current_valid | tile_retire);
   assign waiting_load_new = tile_take & current_valid & !tile_retire;
@@ -179,6 +192,12 @@ module fill_expander
   assign current_covered = current_valid & ({beats_taken, 6'd0} < current_sum);
   assign beat_owned = current_covered | (tile_retire & waiting_valid & waiting_nonzero);
   assign beats_after = beats_taken + 7'd1;
+
+  // Find whether line 30 is whole in the buffer next cycle
+  assign last_size = 13'(line_size(current_codes[127:124]));
+  assign front_now = {beats_taken, 6'd0} + last_size >= current_sum;
+  assign front_after = {beats_after, 6'd0} + last_size >= current_sum;
+  assign front_whole = front_now | (beat_take & front_after);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
