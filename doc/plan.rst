@@ -604,14 +604,13 @@ timing with extracted parasitics must close across both levels with them.
      - Reason
    * - ``axi_*``
      - ``clk``
-     - 340 ps; 380 ps, and -50 ps for hold, on the inputs other than read
-       data
+     - 380 ps, and -50 ps for hold on the inputs other than read data
      - 340 ps
      - the top's 300 ps, 30 ps for the south band of port buffers and 10 ps
        for the offset between the top's and the slice's mean clock arrival.
-       Inputs that feed logic ahead of their registers take 40 ps more late
-       and 50 ps early, for the top's registers clocked about 60 ps ahead of
-       the slice's and the 5% derate on clock paths of about 800 ps
+       Inputs take 40 ps more late, and those that feed logic ahead of their
+       registers 50 ps early, for the top's registers clocked about 60 ps
+       ahead of the slice's and the 5% derate on clock paths of about 800 ps
    * - ``tcmd_*``, ``tdone_ready``, ``rst_n``
      - ``clk``
      - 150 ps

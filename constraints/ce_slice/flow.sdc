@@ -54,12 +54,13 @@ set ring [at_mean_arrival ring_clk]
 #
 # The AXI pins face the top's south ports across one band of port buffers, so
 # they take the top's 300 ps, 30 ps for the band at SS and 10 ps for the offset
-# between the top's mean clock arrival and the slice's. The AXI inputs other
-# than read data feed logic ahead of their registers, and take 40 ps more on
-# the late side and 50 ps on the early side, because the top's tree clocks its
-# own registers about 60 ps ahead of the slice's and the 5% derate on clock
-# paths of some 800 ps moves each edge by about 40 ps. Read data goes straight
-# into its registers, and the top repairs its hold. The north pins face
+# between the top's mean clock arrival and the slice's. The AXI inputs take 40
+# ps more on the late side, and those other than read data 50 ps on the early
+# side, because the top's tree clocks its own registers about 60 ps ahead of
+# the slice's and the 5% derate on clock paths of some 800 ps moves each edge
+# by about 40 ps. Read data goes straight into its registers, so the hold
+# buffers for an early side would cost its setup, and the top repairs its hold
+# instead. The north pins face
 # spine registers right above them: an input comes after a spine flop and at
 # most 40 um of wire (150 ps), an output leaves the spine 250 ps for its logic,
 # and the two that feed the gate enables leave it 400 ps, since those enable
@@ -69,7 +70,7 @@ set ring [at_mean_arrival ring_clk]
 # 20 ps of early data for the offset of the two slice trees.
 
 # AXI, south edge
-set_input_delay {*}$core -max 340 $axi_read_data
+set_input_delay {*}$core -max 380 $axi_read_data
 set_input_delay {*}$core -min 0 $axi_read_data
 set_input_delay {*}$core -max 380 $axi_controls
 set_input_delay {*}$core -min -50 $axi_controls

@@ -72,7 +72,7 @@ set_output_delay {*}$ring -max 5200 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # AXI, south edge
-set_input_delay {*}$core -max 340 $axi_read_data
+set_input_delay {*}$core -max 380 $axi_read_data
 set_input_delay {*}$core -min 0 $axi_read_data
 set_input_delay {*}$core -max 380 $axi_controls
 set_input_delay {*}$core -min -50 $axi_controls
