@@ -99,6 +99,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 1 track
      - 0
      - 217,587 um2 with the slices
+   * - `signoff-slice-2 <signoff-slice-2.rst>`_
+     - ce_slice
+     - whole sign-off
+     - +11.3 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - 0
+     - 12,148 um2 of cells
 
 Open items
 ----------
