@@ -253,7 +253,18 @@ module line_packer #(
   end
 
   // Check that a pending word never meets a chunk that needs the store port
-  assert property (@(posedge clk) disable iff (!rst_n) pending & gather_valid |-> from_start[0]);
-  assert property (@(posedge clk) disable iff (!rst_n) pending & gather_valid & gather_last |-> complete & ~remainder);
+  // The checks wait for a first reset, because the registers hold any value
+  // until one, while the slice's reset may still read high. Synthesis drops
+  // the flag, which nothing else reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pending & gather_valid |-> from_start[0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pending & gather_valid & gather_last |-> complete & ~remainder);
 
 endmodule
