@@ -23,7 +23,8 @@ foreach mux [list u_clock.u_core_mux.u_mux u_clock.u_ring_mux.u_mux] {
 # slice gates are not listed, so each drives its slice's clock pin directly
 # and the root tree counts the slice's own insertion delay from its view.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew]
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance]
 clock_tree_synthesis -clk_nets $inferred_nets {*}$tree_options
 clock_tree_synthesis -clk_nets $segment_nets {*}$tree_options
 clock_tree_synthesis -clk_nets $root_nets {*}$tree_options

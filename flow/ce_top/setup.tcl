@@ -73,8 +73,12 @@ set place_setup_margin 0
 set clock_wire_layer M5
 
 # Clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The trunk runs 900 um from the west end to the far tap, and the slices' own
+# insertion is added behind it. Strong buffers at up to 150 um apart keep the
+# trunk shallow, which the port budgets pay for through the clock derates.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffer_distance 150
 set clock_cluster_size 20
 set clock_max_skew 30
 set cts_setup_margin 10
