@@ -29,7 +29,7 @@ SCAN_DIR           ?= build/scan/$(BLOCK)
 SCAN_SEED          ?= 1
 SCAN_THREADS       ?= 4
 SCAN_NETLIST       ?=
-SCAN_SLICE_NETLIST ?= build/ce_slice/6_final.v
+SCAN_SLICE_NETLIST ?= build/ce_slice/6_eco.v
 SCAN_BENCH         := $(BLOCK)_scan_tb
 
 .PHONY: scan-shift
