@@ -54,7 +54,7 @@ ALL_SECTIONS       := $(SECTIONS_final)
 
 # Last layout stage of each level: 6_eco where a level's final layout still
 # misses timing and the ECO stage repairs it
-FINAL_STAGE_ce_slice := 6_final
+FINAL_STAGE_ce_slice := 6_eco
 FINAL_STAGE_ce_top   := 6_eco
 FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
 

@@ -12,7 +12,7 @@ from gate_netlist import prepare as prepare_netlists
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 16
-STAGES = ["6_final", "5_route", "4_cts", "3_place"]
+STAGES = ["6_eco", "6_final", "5_route", "4_cts", "3_place"]
 
 
 def say(message):
@@ -231,7 +231,7 @@ def prepare(args):
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     if args.netlist is None:
-        args.netlist = ROOT / "build/ce_slice/6_final.v" if args.block == "ce_slice" else latest_top_netlist()
+        args.netlist = ROOT / "build/ce_slice/6_eco.v" if args.block == "ce_slice" else latest_top_netlist()
     if args.block == "ce_top":
         sources = [("ce_slice", args.slice_netlist.resolve()), ("ce_top", args.netlist.resolve())]
     else:
@@ -349,7 +349,7 @@ def main():
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("--block", choices=["ce_slice", "ce_top"])
     parser.add_argument("--netlist", type=Path, help="netlist of the block (default: its latest layout netlist)")
-    parser.add_argument("--slice-netlist", type=Path, default=ROOT / "build/ce_slice/6_final.v")
+    parser.add_argument("--slice-netlist", type=Path, default=ROOT / "build/ce_slice/6_eco.v")
     parser.add_argument("--work", type=Path, required=True)
     args = parser.parse_args()
     if args.step == "prepare":

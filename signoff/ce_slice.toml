@@ -5,8 +5,8 @@ design = "designs/ce_slice.json"
 
 [files]
 synth = "build/ce_slice/1_synth.v"
-def = "build/ce_slice/6_final.def"
-gds = "build/ce_slice/6_final.gds"
+def = "build/ce_slice/6_eco.def"
+gds = "build/ce_slice/6_eco.gds"
 
 # Modes
 [[mode]]

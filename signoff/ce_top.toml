@@ -80,7 +80,7 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "ce_slice"
 lef = "build/ce_slice/views/ce_slice.lef"
-gds = "build/ce_slice/6_final.gds"
+gds = "build/ce_slice/6_eco.gds"
 lib = { slow = "build/ce_slice/views/ce_slice_SS.lib", typical = "build/ce_slice/views/ce_slice_TT.lib", fast = "build/ce_slice/views/ce_slice_FF.lib" }
 
 # SRAMs inside the slices, with the project's own models
@@ -114,20 +114,6 @@ to = ["u_clock.u_ring_reset_sync.first_stage*"]
 modes = ["func"]
 reason = "The ring reset enters the ring tree's two-flop reset synchronizer at the spine's west end."
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_clock.u_core_reset_sync.first_stage*"]
-modes = ["scan_shift"]
-reason = "In shift the tester holds the core reset high, and the synchronizer's first stage still takes only the port."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ring_rst_n"]
-to = ["u_clock.u_ring_reset_sync.first_stage*"]
-modes = ["scan_shift"]
-reason = "In shift the tester holds the ring reset high, and the synchronizer's first stage still takes only the port."
-
 # Crossings between the core and the ring
 [[crossing]]
 scheme = "synchroniser"
@@ -147,7 +133,7 @@ reason = "The core trunk sees the synchronized ring reset through its own two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.copies_loaded*", "u_desc.*", "u_cpl.*"]
+from = ["u_ring.copies_loaded*", "u_desc.in_flight*"]
 to = ["u_ring.u_loaded_sync.first_stage*", "u_ring.u_in_flight_sync.first_stage*"]
 reason = "The ring reads the loaded flag and the in-flight state of the core through two-flop synchronizers."
 
