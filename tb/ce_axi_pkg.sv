@@ -183,10 +183,11 @@ package ce_axi_pkg;
     // A compress tile may wait for read data only while an earlier tile still drains and the
     // drain is held up by write back-pressure or by a tile of 64 beats, or while an expand tile
     // of the same slice writes. A few cycles after a drain ends are allowed for the buffer to
-    // be released.
+    // be released. Write data runs at most one unit ahead of its address, so a held write
+    // address holds the drain as well.
     function string drain_state();
       bit draining = 0;
-      bit held_up = w_ready_percent[port] < 100;
+      bit held_up = w_ready_percent[port] < 100 || aw_ready_percent[port] < 100;
       bit expand_writing = 0;
       foreach (open_tiles[i]) begin
         tile_record tile = open_tiles[i];
@@ -472,11 +473,14 @@ package ce_axi_pkg;
       bit pick1;
       if (!ready0 && !ready1)
         return null;
-      if (ready0 && ready1)
-        pick1 = reorder_ids[port] ? chance(50, stream) : (table_read_queue[0].due < data_read_queue[0].due);
-      else
-        pick1 = ready1;
-      return pick1 ? table_read_queue.pop_front() : data_read_queue.pop_front();
+      pick1 = ready1;
+      if (ready0 && ready1 && !reorder_ids[port])
+        pick1 = table_read_queue[0].due < data_read_queue[0].due;
+      if (ready0 && ready1 && reorder_ids[port])
+        pick1 = chance(50, stream);
+      if (pick1)
+        return table_read_queue.pop_front();
+      return data_read_queue.pop_front();
     endfunction
 
     function write_burst next_response();
@@ -485,11 +489,14 @@ package ce_axi_pkg;
       bit pick1;
       if (!ready0 && !ready1)
         return null;
-      if (ready0 && ready1)
-        pick1 = reorder_ids[port] ? chance(50, stream) : (table_response_queue[0].due < data_response_queue[0].due);
-      else
-        pick1 = ready1;
-      return pick1 ? table_response_queue.pop_front() : data_response_queue.pop_front();
+      pick1 = ready1;
+      if (ready0 && ready1 && !reorder_ids[port])
+        pick1 = table_response_queue[0].due < data_response_queue[0].due;
+      if (ready0 && ready1 && reorder_ids[port])
+        pick1 = chance(50, stream);
+      if (pick1)
+        return table_response_queue.pop_front();
+      return data_response_queue.pop_front();
     endfunction
 
     // Check the hold rules
@@ -556,7 +563,9 @@ package ce_axi_pkg;
           reading = next_read();
           read_beat = 0;
         end
-        rvalid = reading != null && chance(r_valid_percent[port], stream);
+        rvalid = 0;
+        if (reading != null)
+          rvalid = chance(r_valid_percent[port], stream);
         if (rvalid) begin
           rid = reading.id;
           rdata = reading.data[read_beat];
@@ -569,7 +578,9 @@ package ce_axi_pkg;
       if (!(bvalid && m.bready !== 1'b1)) begin
         if (responding == null)
           responding = next_response();
-        bvalid = responding != null && chance(b_valid_percent[port], stream);
+        bvalid = 0;
+        if (responding != null)
+          bvalid = chance(b_valid_percent[port], stream);
         if (bvalid) begin
           bid = responding.id;
           bresp = responding.error ? SLVERR : OKAY;
@@ -586,6 +597,7 @@ package ce_axi_pkg;
                         table_read_queue.size() > 0 || data_response_queue.size() > 0 ||
                         table_response_queue.size() > 0;
       port_bursts[port] = read_bursts + write_bursts + table_reads + table_writes;
+      port_table_reads[port] = table_reads;
     endfunction
 
   endclass

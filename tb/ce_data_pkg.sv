@@ -25,6 +25,7 @@ package ce_data_pkg;
   class ce_data;
 
     // Build a base-delta line
+    // A word draws only when its delta is left to chance, so that no draw is thrown away.
     static function line_t base_delta_line(input int width, input bit [63:0] base,
                                            input bit [63:0] range, input bit [63:0] largest);
       line_t line = 0;
@@ -33,11 +34,11 @@ package ce_data_pkg;
       int largest_at = random_range(0, words - 1);
       bit [63:0] delta;
       for (int i = 0; i < words; i++) begin
-        delta = (range == 0) ? 0 : random64() % range;
-        if (i == smallest_at)
-          delta = 0;
-        else if (i == largest_at)
+        delta = 0;
+        if (i == largest_at && i != smallest_at)
           delta = largest;
+        if (i != largest_at && i != smallest_at && range > 1)
+          delta = random64() % range;
         line = ce_model::put_word(line, i, width, base + delta);
       end
       return line;
@@ -54,6 +55,10 @@ package ce_data_pkg;
     static function line_t make_line(input int code);
       line_t line = 0;
       bit [63:0] value;
+      bit [63:0] range;
+      bit [63:0] largest;
+
+      // Draw the base, then the largest delta
       case (code)
         0: ;
         1: begin
@@ -61,12 +66,37 @@ package ce_data_pkg;
           for (int i = 0; i < 16; i++)
             line = ce_model::put_word(line, i, 8, value);
         end
-        2: line = base_delta_line(8, random64() >> 1, 64'd256, 64'(random_range(1, 255)));
-        3: line = base_delta_line(4, 64'(random32() >> 1), 64'd256, 64'(random_range(1, 255)));
-        4: line = base_delta_line(8, random64() >> 1, 64'd65536, 64'(random_range(256, 65535)));
-        5: line = base_delta_line(2, 64'(random32() % 32768), 64'd256, 64'(random_range(1, 255)));
-        6: line = base_delta_line(4, 64'(random32() >> 1), 64'd65536, 64'(random_range(256, 65535)));
-        7: line = base_delta_line(8, random64() >> 1, 64'h1_0000_0000, 64'(random32()) | 64'h1_0000);
+        2, 4, 7: begin
+          value = random64() >> 1;
+          range = 64'd256;
+          if (code == 2)
+            largest = 64'(random_range(1, 255));
+          if (code == 4) begin
+            range = 64'd65536;
+            largest = 64'(random_range(256, 65535));
+          end
+          if (code == 7) begin
+            range = 64'h1_0000_0000;
+            largest = 64'(random32()) | 64'h1_0000;
+          end
+          line = base_delta_line(8, value, range, largest);
+        end
+        3, 6: begin
+          value = 64'(random32() >> 1);
+          range = 64'd256;
+          if (code == 3)
+            largest = 64'(random_range(1, 255));
+          if (code == 6) begin
+            range = 64'd65536;
+            largest = 64'(random_range(256, 65535));
+          end
+          line = base_delta_line(4, value, range, largest);
+        end
+        5: begin
+          value = 64'(random32() % 32768);
+          largest = 64'(random_range(1, 255));
+          line = base_delta_line(2, value, 64'd256, largest);
+        end
         default: line = random_line();
       endcase
       return line;
@@ -100,41 +130,55 @@ package ce_data_pkg;
       int widths [3] = '{2, 4, 8};
       int width = widths[random_range(0, 2)];
       int words = 128 / width;
-      int limit_bits = width == 2 ? 8 : 8 << random_range(0, width == 4 ? 1 : 2);
-      bit [63:0] limit = 64'd1 << limit_bits;
+      int limit_bits = 8;
+      bit [63:0] limit;
       bit [63:0] base;
       bit [63:0] delta;
-      int edge_at = random_range(0, words - 1);
-      int smallest_at = random_range(0, words - 1);
+      int edge_at;
+      int smallest_at;
+      int choice;
       line_t line = 0;
 
-      // Keep the words from wrapping
+      if (width == 4)
+        limit_bits = 8 << random_range(0, 1);
       if (width == 8)
-        base = random64() >> 1;
-      else
-        base = random64() % ((64'd1 << (8 * width)) - 2 * limit);
+        limit_bits = 8 << random_range(0, 2);
+      limit = 64'd1 << limit_bits;
+      edge_at = random_range(0, words - 1);
+      smallest_at = random_range(0, words - 1);
+
+      // Keep the words from wrapping
+      base = random64();
+      if (width == 8)
+        base = base >> 1;
+      if (width != 8)
+        base = base % ((64'd1 << (8 * width)) - 2 * limit);
 
       // End some bases in a run of ones, so a small delta carries far
       if (chance(40))
         base = (base >> 1) | ((64'd1 << random_range(1, 8 * width - 2)) - 1);
 
       for (int i = 0; i < words; i++) begin
-        case (random_range(0, 3))
-          0: delta = limit - 1 - 64'(random_range(0, 3));
-          1: delta = random64() % limit;
-          2: delta = 64'(random_range(0, 3));
-          default: delta = (random64() % limit) | (limit >> 1);
-        endcase
-        if (i == edge_at)
-          case (random_range(0, 4))
+        delta = 0;
+        if (i == edge_at) begin
+          choice = random_range(0, 4);
+          case (choice)
             0: delta = limit - 1;
             1: delta = limit;
             2: delta = limit + 64'(random_range(1, 255));
             3: delta = limit + (random64() % limit);
             default: delta = limit - 64'(random_range(1, 255));
           endcase
-        else if (i == smallest_at)
-          delta = 0;
+        end
+        if (i != edge_at && i != smallest_at) begin
+          choice = random_range(0, 3);
+          case (choice)
+            0: delta = limit - 1 - 64'(random_range(0, 3));
+            1: delta = random64() % limit;
+            2: delta = 64'(random_range(0, 3));
+            default: delta = (random64() % limit) | (limit >> 1);
+          endcase
+        end
         line = ce_model::put_word(line, i, width, base + delta);
       end
       return line;
@@ -156,10 +200,11 @@ package ce_data_pkg;
     // Build a tile
     static function tile_t make_tile(input profile_t profile);
       tile_t tile = 0;
+      line_t line;
       int code;
       for (int j = 0; j < 32; j++) begin
         case (profile)
-          MIXED: code = chance(40) ? 8 : random_range(0, 7);
+          MIXED: code = random_or(40, 8, 0, 7);
           SMALL: code = random_range(0, 7);
           RAW: code = 8;
           ZERO: code = 0;
@@ -167,13 +212,16 @@ package ce_data_pkg;
           EVERY_CODE: code = j % 9;
           ZERO_AND_REPEAT: code = (j % 3 == 0) ? 0 : 1;
           ZERO_AND_RAW: code = (j % 2 == 0) ? 0 : 8;
-          EDGES: code = chance(85) ? -1 : random_range(0, 1);
+          EDGES: code = random_or(85, -1, 0, 1);
           default: code = -1;
         endcase
         if (profile == EDGES && code < 0)
-          tile[1024 * j +: 1024] = edge_line();
-        else
-          tile[1024 * j +: 1024] = (profile == BOUNDARY) ? boundary_line(j) : make_line(code);
+          line = edge_line();
+        if (profile == BOUNDARY)
+          line = boundary_line(j);
+        if (profile != BOUNDARY && !(profile == EDGES && code < 0))
+          line = make_line(code);
+        tile[1024 * j +: 1024] = line;
       end
 
       // Keep mixed tiles within 63 beats so the table beat fits

@@ -46,6 +46,7 @@ module ce_ring_host (
   bit settled = 0;
   bit unknown_reported = 0;
   longint delay;
+  bit send_now;
 
   // Report the byte position
   function automatic int bytes_in_flight();
@@ -176,7 +177,10 @@ module ce_ring_host (
         sending_active = 1;
         send_byte = 0;
       end
-      if (sending_active && !chance(gap_percent, STREAM)) begin
+      send_now = 0;
+      if (sending_active)
+        send_now = !chance(gap_percent, STREAM);
+      if (send_now) begin
         ring_in_valid <= 1;
         ring_in_data <= sending.frame[8 * send_byte +: 8];
       end else begin

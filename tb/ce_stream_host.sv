@@ -140,13 +140,16 @@ module ce_stream_host (
       taken++;
       void'(pending.pop_front());
       desc_valid <= 0;
-      if (pending.size() > 0 && !chance(gap_percent, STREAM)) begin
+      if (pending.size() > 0)
+        if (!chance(gap_percent, STREAM)) begin
+          desc_valid <= 1;
+          desc_data <= pending[0];
+        end
+    end else if (!desc_valid && pending.size() > 0) begin
+      if (!chance(gap_percent, STREAM)) begin
         desc_valid <= 1;
         desc_data <= pending[0];
       end
-    end else if (!desc_valid && pending.size() > 0 && !chance(gap_percent, STREAM)) begin
-      desc_valid <= 1;
-      desc_data <= pending[0];
     end
   end
 

@@ -336,6 +336,14 @@ module ce_tb;
   localparam int TABLE_DESCRIPTORS = 48;
   localparam int EDGE_TILES = 48;
   localparam int STALL_TILES = 36;
+  localparam int TURN_PAIRS = 16;
+  localparam int QUEUE_PAIRS = 24;
+  localparam int ILLEGAL_ROUNDS = 8;
+  localparam int HANDOVER_START = 48;
+  localparam int HANDOVER_STEPS = 24;
+  localparam int RESET_STEPS = 16;
+  localparam int RESET_FIRST = 100;
+  localparam int RESET_STEP = 7;
   // Beats per cycle that the edges of a rate window may cost
   localparam real RATE_MARGIN = 0.003;
 
@@ -1000,6 +1008,41 @@ module ce_tb;
     // With the bit every tile must take the new entry.
     expand(target, output_area + 28'd300, 6, 0, 1);
     quiesce("expand_miss with invalidate");
+
+    expand_turns(source + 28'd400, packed_area + 28'd400, output_area + 28'd400);
+  endtask
+
+  // An uncached tile right before a cached one in each slice, so that the hit can meet the table read
+  // of the miss. Only the uncached tiles may read the table.
+  task automatic expand_turns(input bit [27:0] source, input bit [27:0] packed_area,
+                              input bit [27:0] output_area);
+    int reads;
+
+    note($sformatf("expand_miss: %0d pairs of an uncached and a cached tile in each slice", TURN_PAIRS));
+    set_ports(20, 20);
+    prepare(source, 2 * 6 * TURN_PAIRS, MIXED);
+    compress(source, packed_area, 2 * 6 * TURN_PAIRS);
+    quiesce("expand_miss turns set-up");
+
+    // Cache the odd blocks again after an invalidate
+    for (int pair = 0; pair < TURN_PAIRS; pair++)
+      compress(source + 28'(12 * pair + 6), packed_area + 28'(12 * pair + 6), 6, 0, pair == 0);
+    quiesce("expand_miss turns, odd blocks cached");
+
+    reads = 0;
+    foreach (port_table_reads[p])
+      reads -= port_table_reads[p];
+    for (int pair = 0; pair < TURN_PAIRS; pair++) begin
+      set_ports(pair % 4, 10);
+      expand(packed_area + 28'(12 * pair), output_area + 28'(12 * pair), 12);
+      quiesce($sformatf("expand_miss turns, read latency %0d", pair % 4));
+    end
+    foreach (port_table_reads[p])
+      reads += port_table_reads[p];
+    note($sformatf("expand_miss: %0d table reads for %0d uncached tiles", reads, 6 * TURN_PAIRS));
+    if (reads != 6 * TURN_PAIRS)
+      fail($sformatf("expand_miss: %0d table reads for %0d uncached and %0d cached tiles", reads,
+                     6 * TURN_PAIRS, 6 * TURN_PAIRS));
   endtask
 
   task automatic test_latency();
@@ -1028,6 +1071,18 @@ module ce_tb;
     set_ports(12, 3, 100, 30);
     expand(packed_area, output_area + 28'd300, 24, 0, 1);
     quiesce("latency expand, sparse read data");
+
+    // Hand a second tile to each expander at every point of the first tile's last lines
+    note("latency: a second expand tile that arrives one cycle later at each step");
+    set_ports(0, 3);
+    for (int step = 0; step < HANDOVER_STEPS; step++) begin
+      expand(packed_area, output_area + 28'd400, 6);
+      wait_cycles(HANDOVER_START + step);
+      expand(packed_area + 28'd6, output_area + 28'd410, 6);
+      while (!(u_stream.idle() && ports_idle()))
+        @(posedge clk);
+    end
+    quiesce("latency hand-over steps");
     note($sformatf("latency: %0d lines checked, worst margin %0d cycles", latency_lines,
                    latency_worst));
     if (latency_lines == 0)
@@ -1125,7 +1180,10 @@ module ce_tb;
 
     // Every code under each mask
     for (int m = 0; m < 12; m++) begin
-      set_enable(m == 11 ? 8'(random32()) : masks[m]);
+      if (m == 11)
+        set_enable(8'(random32()));
+      else
+        set_enable(masks[m]);
       for (int i = 0; i < 6; i++)
         prepare(source + 28'(1000 + 6 * m + i), 1, i % 2 == 0 ? EVERY_CODE : BOUNDARY);
       prefill(packed_area + 28'(1000 + 6 * m), 6);
@@ -1196,6 +1254,15 @@ module ce_tb;
     expand(illegal + 28'd13, output_area + 28'd2020, 8, 1);
     expand(illegal + 28'd10, output_area + 28'd2030, 1);
     quiesce("encodings illegal codes");
+
+    // Illegal entries looked up while compress tiles hold the other contexts
+    note("encodings: illegal entries behind compress tiles in every slice");
+    prepare(source + 28'd2100, 24, MIXED);
+    for (int r = 0; r < ILLEGAL_ROUNDS; r++) begin
+      compress(source + 28'd2100, packed_area + 28'(2100 + 24 * r), 24);
+      expand(illegal + 28'd9, output_area + 28'(2200 + 8 * r), 7);
+    end
+    quiesce("encodings illegal entries behind compress tiles");
     check_registers("encodings");
     clear_error_status();
   endtask
@@ -1208,6 +1275,7 @@ module ce_tb;
     bit [27:0] spare = region(25);
     descriptor_t bad [$];
     descriptor_t d;
+    bit pick;
     bit [33:0] table_word;
 
     // Error responses
@@ -1278,8 +1346,53 @@ module ce_tb;
       begin
         while (!(u_stream.idle() && ports_idle())) begin
           for (int p = 0; p < 6; p++)
-            w_ready_percent[p] = chance(50) ? 0 : random_range(50, 99);
+            w_ready_percent[p] = random_or(50, 0, 50, 99);
           wait_cycles(random_range(20, 120));
+        end
+      end
+    join
+    set_ports(20, 20);
+
+    // Zero tiles that finish while drains and expand tiles wait for the write port
+    note("errors: zero tiles behind held drains and waiting expand tiles");
+    for (int k = 0; k < 8; k++)
+      prepare(spare + 28'(5000 + 6 * k), 6, k % 4 == 0 ? RAW : ZERO);
+    prepare(spare + 28'd6000, 6 * QUEUE_PAIRS, MIXED);
+    compress(spare + 28'd6000, spare + 28'd6200, 6 * QUEUE_PAIRS);
+    quiesce("errors zero tiles set-up");
+    compress(spare + 28'd5000, spare + 28'd5100, 48);
+    for (int k = 0; k < QUEUE_PAIRS; k++) begin
+      expand(spare + 28'(6200 + 6 * k), spare + 28'(6400 + 6 * k), 6);
+      compress(spare + 28'(5000 + 6 * ((k + 1) % 8)), spare + 28'(6600 + 6 * k), 6);
+    end
+    fork
+      begin
+        quiesce("errors zero tiles behind drains");
+      end
+      begin
+        while (!(u_stream.idle() && ports_idle())) begin
+          for (int p = 0; p < 6; p++)
+            w_ready_percent[p] = random_or(50, 0, 30, 80);
+          wait_cycles(random_range(20, 80));
+        end
+      end
+    join
+    set_ports(20, 20);
+
+    // Write addresses held back while write data flows
+    note("errors: write addresses held back for long stretches");
+    prepare(spare + 28'd5200, STALL_TILES, MIXED);
+    compress(spare + 28'd5200, spare + 28'd5300, STALL_TILES);
+    expand(spare + 28'd5300, spare + 28'd5400, STALL_TILES);
+    fork
+      begin
+        quiesce("errors held write addresses");
+      end
+      begin
+        while (!(u_stream.idle() && ports_idle())) begin
+          for (int p = 0; p < 6; p++)
+            aw_ready_percent[p] = random_or(50, 0, 60, 99);
+          wait_cycles(random_range(40, 200));
         end
       end
     join
@@ -1293,14 +1406,18 @@ module ce_tb;
     bad.push_back(d);
     d.opcode = 2'd3;
     bad.push_back(d);
-    for (int b = 4; b < 128; b++)
-      if ((b >= 4 && b <= 7) || (b >= 29 && b <= 31) || (b >= 60 && b <= 63) || b >= 92)
-        if (b == 4 || b == 7 || b == 29 || b == 31 || b == 60 || b == 63 || b == 92 || b == 127 ||
-            random_range(0, 3) == 0) begin
+    for (int b = 4; b < 128; b++) begin
+      if ((b >= 4 && b <= 7) || (b >= 29 && b <= 31) || (b >= 60 && b <= 63) || b >= 92) begin
+        pick = b == 4 || b == 7 || b == 29 || b == 31 || b == 60 || b == 63 || b == 92 || b == 127;
+        if (!pick)
+          pick = random_range(0, 3) == 0;
+        if (pick) begin
           d = descriptor(2'd0, spare, spare + 28'd400, 1);
           d = descriptor_t'(128'(d) | (128'd1 << b));
           bad.push_back(d);
         end
+      end
+    end
     bad.push_back(descriptor(2'd0, spare, spare + 28'd400, 0));
     bad.push_back(descriptor(2'd0, spare, spare + 28'd400, 4097));
     bad.push_back(descriptor(2'd1, spare, spare + 28'd400, 8191));
@@ -1385,6 +1502,20 @@ module ce_tb;
     traffic(base + 28'd400, 12);
     quiesce("reset_core traffic after the long reset");
     check_registers("reset_core long");
+
+    // Minimum resets that fall one step later into a compress stream each time
+    note($sformatf("reset_core: %0d minimum resets stepping through the end of compress tiles",
+                   RESET_STEPS));
+    for (int k = 0; k < RESET_STEPS; k++) begin
+      prepare(base + 28'(3000 + 12 * k), 12, MIXED);
+      compress(base + 28'(3000 + 12 * k), base + 28'(4000 + 12 * k), 12);
+      wait_cycles(RESET_FIRST + RESET_STEP * k);
+      core_reset(CORE_RESET_CYCLES, $sformatf("reset_core step %0d", k));
+      compress(base + 28'(3000 + 12 * k), base + 28'(5000 + 12 * k), 12);
+      expand(base + 28'(5000 + 12 * k), base + 28'(6000 + 12 * k), 12);
+      quiesce($sformatf("reset_core step %0d", k));
+    end
+    check_registers("reset_core steps");
   endtask
 
   task automatic wait_frame_byte(input int position);
@@ -1695,6 +1826,8 @@ module ce_tb;
     bit [27:0] t;
     int count;
     int kind;
+    int source_offset;
+    int destination_offset;
     bit fence;
     int serial;
 
@@ -1702,11 +1835,11 @@ module ce_tb;
     for (int p = 0; p < 6; p++) begin
       read_latency[p] = random_range(0, 100);
       write_latency[p] = random_range(0, 100);
-      aw_ready_percent[p] = chance(50) ? 100 : random_range(40, 100);
-      w_ready_percent[p] = chance(50) ? 100 : random_range(40, 100);
-      ar_ready_percent[p] = chance(50) ? 100 : random_range(40, 100);
-      r_valid_percent[p] = chance(50) ? 100 : random_range(40, 100);
-      b_valid_percent[p] = chance(50) ? 100 : random_range(40, 100);
+      aw_ready_percent[p] = random_or(50, 100, 40, 100);
+      w_ready_percent[p] = random_or(50, 100, 40, 100);
+      ar_ready_percent[p] = random_or(50, 100, 40, 100);
+      r_valid_percent[p] = random_or(50, 100, 40, 100);
+      b_valid_percent[p] = random_or(50, 100, 40, 100);
       reorder_ids[p] = chance(50);
       note($sformatf("random: port %0d read latency %0d, response latency %0d, ready %0d/%0d/%0d%%, valid %0d/%0d%%%s",
                      p, read_latency[p], write_latency[p], aw_ready_percent[p], w_ready_percent[p],
@@ -1727,12 +1860,16 @@ module ce_tb;
       // Pick a kind and ranges
       kind = random_range(0, 9);
       count = random_range(1, 12);
-      if (kind <= 4) begin
-        source = plain + 28'(random_range(0, 48 - count));
-        destination = packed_area + 28'(random_range(0, 48 - count));
-      end else if (kind <= 8) begin
-        source = packed_area + 28'(random_range(0, 48 - count));
-        destination = (kind == 8 ? plain : output_area) + 28'(random_range(0, 48 - count));
+      source_offset = random_range(0, 48 - count);
+      destination_offset = source_offset;
+      if (kind <= 8)
+        destination_offset = random_range(0, 48 - count);
+      source = (kind >= 5 && kind <= 8 ? packed_area : plain) + 28'(source_offset);
+      destination = (kind == 8 ? plain : kind >= 5 ? output_area : packed_area) +
+                    28'(destination_offset);
+      if (kind == 9)
+        destination = source;
+      if (kind >= 5 && kind <= 8) begin
         for (int i = 0; i < count; i++)
           if (!has_image.exists(source + 28'(i))) begin
             count = i;
@@ -1740,9 +1877,6 @@ module ce_tb;
           end
         if (count == 0)
           continue;
-      end else begin
-        source = plain + 28'(random_range(0, 48 - count));
-        destination = source;
       end
 
       // Fence a descriptor whose tiles an outstanding one touches, unless it expands what a compress wrote.
@@ -1756,8 +1890,9 @@ module ce_tb;
         if ((writer.exists(t) && writer[t] >= oldest) || (reader.exists(t) && reader[t] >= oldest))
           fence = 1;
       end
-      if (u_stream.pending.size() > 0 && !fence && chance(20))
-        fence = 1;
+      if (u_stream.pending.size() > 0 && !fence)
+        if (chance(20))
+          fence = 1;
 
       if (kind >= 5 && kind <= 8)
         expand(source, destination, count, fence, chance(10));
@@ -1779,7 +1914,7 @@ module ce_tb;
         while (u_stream.pending.size() > 0 || desc_valid)
           @(posedge clk);
         if (chance(50)) begin
-          set_enable(chance(50) ? 8'hFF : 8'(random32()));
+          set_enable(8'(random_or(50, 'hFF, 0, 255)));
         end
       end
       if (u_stream.pending.size() > 4)

@@ -53,8 +53,23 @@ package ce_tb_pkg;
     return 32'((x * 64'h2545F4914F6CDD1D) >> 32);
   endfunction
 
+  // Draw the halves in turn. The simulator may evaluate the operands of one expression in any
+  // order, and depending on the build it evaluates both arms of a ?: operator, or of an if and
+  // else that assign one variable, before it chooses. So every draw in the bench stands in a
+  // statement of its own, and a conditional draw sits in an if with no else.
   function automatic bit [63:0] random64(input int stream = 0);
-    return {random32(stream), random32(stream)};
+    bit [31:0] high = random32(stream);
+    bit [31:0] low = random32(stream);
+    return {high, low};
+  endfunction
+
+  // Give value with the chance given in percent, else draw from low to high
+  function automatic int random_or(input int percent, input int value, input int low,
+                                   input int high, input int stream = 0);
+    int result = value;
+    if (!chance(percent, stream))
+      result = random_range(low, high, stream);
+    return result;
   endfunction
 
   function automatic int random_range(input int low, input int high, input int stream = 0);
@@ -191,6 +206,7 @@ package ce_tb_pkg;
 
   bit port_busy [6];
   int port_bursts [6];
+  int port_table_reads [6];
 
   function automatic void set_ports(input int read_cycles, input int write_cycles,
                                     input int ready_percent = 100, input int valid_percent = 100);
