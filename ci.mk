@@ -4,10 +4,10 @@ CI_OUT  := build/ci
 SIGNOFF ?= signoff
 STA     ?= openroad
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan ci-sim
 
 # The README's test command
-ci: ci-model unit-benches ci-bench ci-mutants ci-flow ci-early ci-floorplan
+ci: ci-model unit-benches ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-sim
 	@echo "ci: every step passed"
 
 # Reference model
@@ -15,12 +15,12 @@ ci-model:
 	@echo "ci-model: reference model tests"
 	@python3 -m pytest -q -p no:cacheprovider model
 
-# Sign-off of the sources and the testbench at both levels
+# Sign-off of the sources, the testbench and its coverage at both levels
 ci-bench:
 	@mkdir -p $(CI_OUT)
 	@for level in ce_slice ce_top; do \
-	  echo "ci-bench: $$level lock, design, bench"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-bench \
+	  echo "ci-bench: $$level lock, design, bench, coverage"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 4 --only lock,design,bench,coverage --out $(CI_OUT)/$$level-bench \
 	    > $(CI_OUT)/$$level-bench.log 2>&1 || { tail -40 $(CI_OUT)/$$level-bench.log; exit 1; }; \
 	  tail -3 $(CI_OUT)/$$level-bench.log; \
 	done
@@ -58,3 +58,10 @@ ci-floorplan:
 	  $(STA) -no_splash -exit scripts/check_floorplan.tcl > $(CI_OUT)/ce_top-floorplan.log 2>&1 \
 	  || { tail -30 $(CI_OUT)/ce_top-floorplan.log; exit 1; }
 	@tail -2 $(CI_OUT)/ce_top-floorplan.log
+
+# Scan shift through every chain of each level's last layout, and the
+# four-state reset check of the RTL and the synthesized netlists
+ci-sim:
+	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_slice SCAN_DIR=$(CI_OUT)/scan/ce_slice
+	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_top SCAN_DIR=$(CI_OUT)/scan/ce_top
+	@$(MAKE) --no-print-directory reset-x XRESET_DIR=$(CI_OUT)/xreset
