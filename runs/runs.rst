@@ -108,6 +108,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 12,148 um2 of cells
+   * - `signoff-top-1 <signoff-top-1.rst>`_
+     - ce_top
+     - whole sign-off
+     - +6.0 ps
+     - 0
+     - -7.8 ps
+     - 0
+     - 0
+     - 5,247 um2 of own cells
 
 Open items
 ----------
