@@ -96,6 +96,7 @@ endef
 include tools/tools.mk
 include tools/sim.mk
 include ci.mk
+include signoff.mk
 
 # Views of a hardened block come from that block's own make
 $(BLOCK_VIEWS):

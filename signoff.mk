@@ -1,0 +1,103 @@
+# Sign-off of both levels and the project's own measurements
+
+SIGNOFF         ?= signoff
+TIMER           ?= sta
+MEASURE_THREADS ?= 4
+SIGNOFF_DIR     := build/signoff
+MEASURE_DIR     := build/measure
+SIGNOFF_MODES   := func scan_shift
+FLAT_CORNERS    := SS FF
+CLOCK_CORNERS   := SS TT FF
+
+# Last layout of each level, as the flow names it
+SLICE_LAYOUT = build/ce_slice/$(or $(FINAL_STAGE_ce_slice),6_final)
+TOP_LAYOUT   = build/ce_top/$(or $(FINAL_STAGE_ce_top),6_final)
+LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_LAYOUT).spef \
+                SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_LAYOUT).spef
+
+# Steps of a sign-off run, in order
+SIGNOFF_STEPS := signoff-build signoff-ce_slice signoff-ce_top flat-timing boundary-clock ir-sum idle-power \
+                 slvt-share utilization scan-shift-ce_slice scan-shift-ce_top reset-x
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+# Every step runs even after an earlier one fails, and the run fails at the
+# end if any did, so that one pass lists all the open items.
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Both levels from the sources to GDS, views and equivalence, through the
+# ECO stage where a level's last layout is its ECO
+signoff-build:
+	@$(MAKE) --no-print-directory BLOCK=ce_slice all
+	@$(MAKE) --no-print-directory BLOCK=ce_top all
+
+# The sign-off command, whole, at each level, the slice first because the
+# top's check of its hardened blocks reads the slice's run
+signoff-ce_slice signoff-ce_top: signoff-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: $* into $(SIGNOFF_DIR)/$*, log $(SIGNOFF_DIR)/$*.log"
+	@$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(SIGNOFF_DIR)/$*.log; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
+
+# Flat timing across both levels, one session for each mode and corner.
+# Four passes over the launching regions keep a session near 6.5 GB, where
+# one pass takes about 11 GB.
+FLAT_PASSES ?= 4
+flat-timing:
+	@mkdir -p $(MEASURE_DIR)/flat_timing
+	@status=0; \
+	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
+	  echo "flat-timing: $$mode at $$corner, log $$log"; \
+	  MODE=$$mode CORNER=$$corner PASSES=$(FLAT_PASSES) REPORT_DIR=$(MEASURE_DIR)/flat_timing $(LAYOUTS) \
+	    $(TIMER) -threads $(MEASURE_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep '^flat_timing:' $$log | grep -v parasitics; \
+	done; done; \
+	exit $$status
+
+# Clock arrival at the port registers on both sides of the slice boundary
+boundary-clock:
+	@mkdir -p $(MEASURE_DIR)/boundary_clock
+	@status=0; \
+	for mode in $(SIGNOFF_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(MEASURE_DIR)/boundary_clock/$${mode}_$$corner.log; \
+	  echo "boundary-clock: $$mode at $$corner, log $$log"; \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$(MEASURE_DIR)/boundary_clock $(LAYOUTS) \
+	    $(TIMER) -threads $(MEASURE_THREADS) -no_splash -exit scripts/boundary_clock.tcl > $$log 2>&1 || status=1; \
+	  grep '^boundary_clock:' $$log; \
+	done; done; \
+	exit $$status
+
+# Static IR drop of the two levels added per rail
+ir-sum:
+	@python3 scripts/ir_sum.py --slice $(SIGNOFF_DIR)/ce_slice/report.json --top $(SIGNOFF_DIR)/ce_top/report.json
+
+# Idle against full-load standard-cell power, from a simulation of the workload
+idle-power:
+	@python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
+	  --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_LAYOUT).spef \
+	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_LAYOUT).spef
+
+# SLVT share and utilization of each level's final layout
+slvt-share:
+	@status=0; \
+	python3 scripts/slvt_share.py $(SLICE_LAYOUT).def --max 0.25 || status=1; \
+	python3 scripts/slvt_share.py $(TOP_LAYOUT).def --max 0.25 --lef build/ce_slice/views/ce_slice.lef || status=1; \
+	exit $$status
+
+utilization:
+	@status=0; \
+	python3 scripts/utilization.py $(SLICE_LAYOUT).def --target 56 || status=1; \
+	python3 scripts/utilization.py $(TOP_LAYOUT).def --lef build/ce_slice/views/ce_slice.lef || status=1; \
+	exit $$status
+
+# Scan shift through every chain of each level's last layout
+scan-shift-ce_slice scan-shift-ce_top: scan-shift-%:
+	@$(MAKE) --no-print-directory scan-shift BLOCK=$* SCAN_DIR=$(MEASURE_DIR)/scan/$*
