@@ -34,7 +34,8 @@ run or move a check to another one, change its row here too.
        trunk clock.
      - placed and routed timing at SS, top and flat, of every clock-gating
        check
-     - planned
+     - passed at the top's sign-off slack check (36 of 36 items, commit
+       c158655); flat-1 misses 2.6 ps at SS only on input port paths
    * - R2
      - high
      - At idle a ``desc_ready`` frozen at 1 accepts a descriptor that no
@@ -136,7 +137,9 @@ run or move a check to another one, change its row here too.
        feeds M9 at bumps of at most 50 um pitch per rail over each pad's
        area.
      - signoff ir at both levels and the project's IR-sum script
-     - planned
+     - top 0.54% (VDD) and 0.34% (VSS) at 285 bump points a rail in
+       signoff-top-1; sums 1.02% and 1.06% by the IR-sum script; the
+       slice's VSS reads 0.72% against its 0.5% share (open)
    * - R11
      - medium
      - A two-line buffer is refilled by line k+2 in the cycles in which

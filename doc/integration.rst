@@ -1,7 +1,7 @@
 Hessonite-CE integration notes
 ==============================
 
-You integrate the engine as one hard block, ``ce_top``, of about 860 x 240 um
+You integrate the engine as one hard block, ``ce_top``, of 981.1 x 274.3 um
 in ASAP7. It contains six hardened ``ce_slice`` instances in one row and the
 spine along their north edges. The block routes signals up to M7 and carries
 power on M8 and M9. Its AXI ports face the six L2 slices along the south edge,
@@ -97,48 +97,43 @@ port of ``ce_top``. The AXI port budgets count from this arrival, so you must
 deliver the clock to each L2 slice's AXI registers with the same arrival.
 The SDC of the top carries it as the boundary latency of the AXI ports.
 
-.. list-table:: Clock arrival at the AXI port registers
+.. list-table:: Clock arrival at the AXI port registers, mean over each slice's port registers
    :header-rows: 1
 
    * - Slice
-     - SS, plan (ns)
-     - SS, measured (ns)
-     - FF, measured (ns)
-     - Spread among the slice's port registers, SS (ps)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - 0
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 705.5
+     - 541.2
+     - 447.8
    * - 1
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 704.0
+     - 539.2
+     - 445.4
    * - 2
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 684.4
+     - 525.1
+     - 434.1
    * - 3
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 703.9
+     - 540.4
+     - 447.2
    * - 4
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 704.4
+     - 540.9
+     - 447.7
    * - 5
-     - about 0.63
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 703.2
+     - 542.5
+     - 450.8
 
-The plan's figure is the insertion delay to slice 5, the farthest from the
-root, and it is an estimate. The measured values are entered from the routed
-run of the top with its slices.
+The figures are the midpoint of early and late arrival in functional mode,
+measured by ``scripts/boundary_clock.tcl`` on the routed top with its slices
+(run flat-1). The top's own registers average 689.6, 530.1 and 440.5 ps at
+SS, TT and FF. Slice 2 sits about 20 ps early against the others at SS, and
+the registers of one slice's AXI port spread over about 30 ps.
 
 Port budgets
 ------------
@@ -171,7 +166,8 @@ Port budgets
      - 2.0 ns
      - 2.0 ns
      - the clock arrival at the chains' ends, in ``scan_shift``; in ``func``
-       they carry no function and have no budget yet
+       the core chains take 250 ps in and 400 ps out on ``clk`` and the ring
+       chain 2.0 ns on ``ring_clk``
 
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are asynchronous and are
@@ -184,7 +180,7 @@ Power pins
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. You feed both on
 M9 from supply points at a bump pitch of at most 50 um for each rail, each
-point over its pad's area. Over 860 x 240 um that is at least 90 points per
+point over its pad's area. Over the 981 x 274 um die that is 285 points per
 rail. The slices have their own M6 straps, which the top's M8 straps reach
 through via stacks. You never connect to them directly.
 
@@ -202,10 +198,10 @@ the chip outside these 3%.
      - 32 mW (two 256x64 at 4 mW, four 64x256 at 6 mW)
    * - SRAM power for IR drop, engine
      - 192 mW
-   * - standard-cell power at full load, sustained workload
-     - not yet measured
-   * - standard-cell power at idle, ring clock running
-     - not yet measured, limit 15% of full load
+   * - standard-cell power at full load, sustained workload, TT
+     - 328.0 mW (run flat-1)
+   * - standard-cell power at idle, ring clock running, TT
+     - 6.17 mW, 1.9% of full load (run flat-1)
 
 Resets
 ------

@@ -117,10 +117,28 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 5,247 um2 of own cells
+   * - `signoff-slice-3 <signoff-slice-3.rst>`_
+     - ce_slice
+     - whole sign-off
+     - -0.5 ps
+     - -0.5 ps
+     - +6.5 ps
+     - 0
+     - 0
+     - 12,211 um2 of cells
+   * - `flat-1 <flat-1.rst>`_
+     - both, flat
+     - own measurements
+     - -2.6 ps
+     - -12.5 ps
+     - +20.9 ps
+     - 
+     - 
+     - 
 
 Open items
 ----------
 
 The items that are not met yet stand in ``signoff/pending`` with their
-figures. The whole sign-off run, flat timing, idle power, the IR sum and the
-scan shift simulation have not been run yet.
+figures. ``runs/signoff.csv`` holds the figures that the whole sign-off runs
+recorded.
