@@ -137,9 +137,9 @@ run or move a check to another one, change its row here too.
        feeds M9 at bumps of at most 50 um pitch per rail over each pad's
        area.
      - signoff ir at both levels and the project's IR-sum script
-     - top 0.54% (VDD) and 0.34% (VSS) at 285 bump points a rail in
-       signoff-top-1; sums 1.02% and 1.06% by the IR-sum script; the
-       slice's VSS reads 0.72% against its 0.5% share (open)
+     - open: with the slices' current the top drops 3.62% (VDD) and 4.19%
+       (VSS) at 285 bump points a rail in signoff-top-2, and the slice's VSS
+       0.72%; the IR-sum script reads 4.10% and 4.91%
    * - R11
      - medium
      - A two-line buffer is refilled by line k+2 in the cycles in which

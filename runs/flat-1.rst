@@ -22,11 +22,14 @@ sign-off constraints with the slices' SRAM derate:
      - -2.6 ps (TNS -12.5 ps)
      - +20.9 ps
    * - func, FF
-     - see below
-     - see below
-   * - scan_shift, SS and FF
-     - see below
-     - see below
+     - +135.8 ps
+     - +6.0 ps
+   * - scan_shift, SS
+     - +78.3 ps
+     - +20.9 ps
+   * - scan_shift, FF
+     - not finished when this record was written
+     - not finished when this record was written
 
 At func SS the misses are on top input ports (``desc_data`` into the
 descriptor queue) and one endpoint inside slice 2 (-1.1 ps). Flat, the mean

@@ -18,7 +18,8 @@ levels.
      - 817 ps
    * - clock skew, port skew
      - 43.1 ps, 20.6 ps
-   * - static IR drop, VDD and VSS, at 285 bump points per rail
+   * - static IR drop, VDD and VSS, at 285 bump points per rail, without
+       the slices' current (no run of the slice had judged this GDS)
      - 0.54% and 0.34%
    * - the top's own cells and registers after synthesis
      - 19,026 and 6,107
