@@ -28,8 +28,8 @@ sign-off constraints with the slices' SRAM derate:
      - +78.3 ps
      - +20.9 ps
    * - scan_shift, FF
-     - not finished when this record was written
-     - not finished when this record was written
+     - +364.1 ps
+     - +7.8 ps
 
 At func SS the misses are on top input ports (``desc_data`` into the
 descriptor queue) and one endpoint inside slice 2 (-1.1 ps). Flat, the mean

@@ -135,6 +135,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `signoff-top-2 <signoff-top-2.rst>`_
+     - ce_top
+     - whole sign-off
+     - +3.6 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 5,288 um2 of own cells
 
 Open items
 ----------

@@ -23,27 +23,27 @@ ce_slice,setup_slack_ns,-0.000506
 ce_slice,synth_cells,66611
 ce_slice,timed_endpoints,80318
 ce_slice,wire_length_um,776336
-ce_top,bench_alternate_gbps,515.2
+ce_top,bench_alternate_gbps,517.4
 ce_top,bench_compress_gbps,518.9
-ce_top,bench_cycles,5778
+ce_top,bench_cycles,5783
 ce_top,bench_expand_gbps,518.9
 ce_top,bench_expand_miss_gbps,518.9
-ce_top,bench_idle_end_ns,4275.4
-ce_top,bench_idle_start_ns,2275.4
+ce_top,bench_idle_end_ns,4279.1
+ce_top,bench_idle_start_ns,2279.1
 ce_top,bench_incompressible_expand_gbps,512.6
 ce_top,bench_incompressible_gbps,511.5
-ce_top,bench_load_end_ns,1831.1
+ce_top,bench_load_end_ns,1826
 ce_top,bench_load_start_ns,371.9
-ce_top,cell_area_um2,5247.44
+ce_top,cell_area_um2,5288.44
 ce_top,core_area_um2,266303
 ce_top,die_area_um2,269128
 ce_top,excepted_endpoints,420
 ce_top,exceptions,20
-ce_top,hold_slack_ns,-0.007814
+ce_top,hold_slack_ns,0.005816
 ce_top,max_delays_ns,0.74
 ce_top,period_ns,0.74
-ce_top,power_mw,12.6301
-ce_top,setup_slack_ns,0.005974
-ce_top,synth_cells,19026
+ce_top,power_mw,634.612
+ce_top,setup_slack_ns,0.003603
+ce_top,synth_cells,18994
 ce_top,timed_endpoints,42378
-ce_top,wire_length_um,426046
+ce_top,wire_length_um,430169
