@@ -72,6 +72,9 @@ set clock_max_skew 30
 set cts_setup_margin 10
 set cts_hold_margin 10
 
+# An SRAM's clock buffer stands past the halo and one M5 strap pitch
+set sram_clock_buffer_gap 6.0
+
 # Hold is repaired at the fast corner too, where the SRAM inputs need most
 set repair_corners {SS FF}
 
