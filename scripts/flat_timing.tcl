@@ -146,6 +146,29 @@ proc other_launches {group} {
   return $others
 }
 
+# Reference register of the port budgets, chosen as the top's own timing
+# chooses it: the top's register nearest the mean arrival of the top's own
+# registers, since there the slices are macros and their registers don't count
+proc flat_port_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  set pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $name] {
+    set label [get_full_name $pin]
+    if {[string match u_slice* $label]} { continue }
+    if {[string match *SDFL* [get_name [get_lib_cells -of_objects [$pin instance]]]]} { continue }
+    dict set pins $label [list $pin [lindex [dict values $corners] 0]]
+  }
+  if {![dict size $pins]} { error "flat_port_reference: no register of the top on $name" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $pins] { lindex $entry 1 }]] / [dict size $pins]}]
+  set best ""
+  dict for {label entry} [lsort -stride 2 -index 0 $pins] {
+    set off [expr {abs([lindex $entry 1] - $mean)}]
+    if {$best eq "" || $off < $best_off} { lassign [list $label $off] best best_off }
+  }
+  set ::clock_arrival::chosen($name,$best) [lindex [dict get $pins $best] 0]
+  return [list -clock $name -reference_pin [lindex [dict get $pins $best] 0]]
+}
+
 # Constraints of the top, with the clock trees built, read with the first
 # pass's false path in place so that their own search is already cut down
 set excluded [expr {$passes > 1 ? [other_launches [dict get $groups 0]] : {}}]
@@ -171,9 +194,6 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Reference pins of the port budgets
-# In the flat design the register nearest the mean arrival is chosen among
-# the slices' registers too, where the top's own sign-off sees its own only,
-# so a port path here counts from a clock edge some 5 to 20 ps later.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "$tag: budgets on $clock count from $pin"

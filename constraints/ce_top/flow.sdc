@@ -61,9 +61,17 @@ set_case_analysis 0 [get_pins $tied_low]
 set_case_analysis 1 [get_pins $tied_high]
 
 # Budgets count from the mean clock arrival at the top's registers
+# A flat timing run of both levels would count the slices' registers in the
+# mean, which the top's own timing leaves out with the slices as macros, so
+# it picks the reference among the top's own registers through this hook.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info commands flat_port_reference] ne ""} {
+  set core [flat_port_reference clk]
+  set ring [flat_port_reference ring_clk]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # AXI of the six slices, south edge
 # The AXI registers sit behind the trunk, a slice gate and a slice tree, so

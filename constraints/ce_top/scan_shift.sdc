@@ -73,9 +73,17 @@ set_case_analysis 0 [get_pins $tied_low]
 set_case_analysis 1 [get_pins $tied_high]
 
 # Budgets count from the mean clock arrival at the top's registers
+# A flat timing run of both levels would count the slices' registers in the
+# mean, which the top's own timing leaves out with the slices as macros, so
+# it picks the reference among the top's own registers through this hook.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival scan_core_clk]
-set ring [at_mean_arrival scan_ring_clk]
+if {[info commands flat_port_reference] ne ""} {
+  set core [flat_port_reference scan_core_clk]
+  set ring [flat_port_reference scan_ring_clk]
+} else {
+  set core [at_mean_arrival scan_core_clk]
+  set ring [at_mean_arrival scan_ring_clk]
+}
 
 # Functional ports
 # They keep their functional budgets, which hold the same wires to the same
