@@ -19,7 +19,7 @@ LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_LAYOUT).spef \
 SIGNOFF_STEPS := signoff-build signoff-ce_slice signoff-ce_top flat-timing boundary-clock ir-sum idle-power \
                  slvt-share utilization scan-shift-ce_slice scan-shift-ce_top reset-x
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff bump-sources $(SIGNOFF_STEPS)
 
 # Every step runs even after an earlier one fails, and the run fails at the
 # end if any did, so that one pass lists all the open items.
@@ -101,3 +101,8 @@ utilization:
 # Scan shift through every chain of each level's last layout
 scan-shift-ce_slice scan-shift-ce_top: scan-shift-%:
 	@$(MAKE) --no-print-directory scan-shift BLOCK=$* SCAN_DIR=$(MEASURE_DIR)/scan/$*
+
+# Supply points of the top's sign-off, copied from its floorplan's bump plan
+bump-sources:
+	$(MAKE) --no-print-directory BLOCK=ce_top floorplan
+	python3 scripts/bump_sources.py build/ce_top/logs/2_floorplan.log signoff/ce_top.toml

@@ -288,18 +288,20 @@ define_pdn_grid -name slices -macro -cells $slice_master -halo [lrepeat 4 $macro
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
-# Bump plan, printed as the sign-off's supply points: a point on each M9
-# strap under each pad, at the pad's centre
+# Bump plan, printed as the sign-off's supply points: three points on each
+# M9 strap under each pad, at the pad's centre and 5.6 um to either side
 set half [expr {$pad_size / 2.0}]
 foreach net {VDD VSS} first [list $pad_pitch $rail_pitch] {
   set points {}
   for {set y $first} {$y + $half <= $die_height} {set y [expr {$y + $rail_pitch}]} {
     for {set x $first} {$x + $half <= $die_width} {set x [expr {$x + $rail_pitch}]} {
       foreach shift $pad_straps {
-        lappend points [format {["M9", %.1f, %.1f]} [expr {$x + $shift}] $y]
+        foreach row $pad_rows {
+          lappend points [format {["M9", %.1f, %.1f]} [expr {$x + $shift}] [expr {$y + $row}]]
+        }
       }
     }
   }
-  puts "floorplan: [expr {[llength $points] / [llength $pad_straps]}] $net pads"
+  puts "floorplan: [expr {[llength $points] / [llength $pad_straps] / [llength $pad_rows]}] $net pads"
   puts "sources.$net = \[[join $points {, }]\]"
 }

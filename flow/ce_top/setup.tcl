@@ -39,9 +39,13 @@ set row_min_width 14.0
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 2.16 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
-set m9_strap_width 1.6
+# The slices draw about 100 mW each and the drop analysis takes each slice's
+# current in at the middle of every M6 supply pin, so M7 straps cross those
+# pins every 2.7 um per rail (at 10.8 um that M6 run alone dropped 8 mV).
+# M8 and M9 straps are 2 um wide, the widest the deck allows.
+set m7_strap {width 0.544 spacing 0.806 pitch 2.7 offset 1.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set m9_strap_width 2.0
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
@@ -49,7 +53,8 @@ set m8_m9_cut_pitch {0.114 0.114}
 # staggered by row, so that each rail has a pad every 50 um both ways
 set pad_size 16.0
 set pad_pitch 25.0
-set pad_straps {-5.6 0.0 5.6}
+set pad_straps {-6.0 0.0 6.0}
+set pad_rows {-5.6 0.0 5.6}
 
 # Scan
 set scan_chains 16
