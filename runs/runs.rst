@@ -144,6 +144,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 5,288 um2 of own cells
+   * - `signoff-slice-4 <signoff-slice-4.rst>`_
+     - ce_slice
+     - whole sign-off, PASS
+     - +18.3 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 12,193 um2 of cells
 
 Open items
 ----------

@@ -10,19 +10,19 @@ ce_slice,bench_incompressible_expand_gbps,512.6
 ce_slice,bench_incompressible_gbps,511.5
 ce_slice,bench_load_end_ns,1826
 ce_slice,bench_load_start_ns,371.9
-ce_slice,cell_area_um2,12211.2
+ce_slice,cell_area_um2,12192.5
 ce_slice,core_area_um2,34569.3
 ce_slice,die_area_um2,35394.6
 ce_slice,excepted_endpoints,308
 ce_slice,exceptions,10
-ce_slice,hold_slack_ns,0.006489
+ce_slice,hold_slack_ns,0.008567
 ce_slice,max_delays_ns,0.74
 ce_slice,period_ns,0.74
-ce_slice,power_mw,103.593
-ce_slice,setup_slack_ns,-0.000506
+ce_slice,power_mw,103.587
+ce_slice,setup_slack_ns,0.018346
 ce_slice,synth_cells,66611
 ce_slice,timed_endpoints,80318
-ce_slice,wire_length_um,776336
+ce_slice,wire_length_um,769278
 ce_top,bench_alternate_gbps,517.4
 ce_top,bench_compress_gbps,518.9
 ce_top,bench_cycles,5783
