@@ -153,6 +153,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 12,193 um2 of cells
+   * - `signoff-top-3 <signoff-top-3.rst>`_
+     - ce_top
+     - whole sign-off, PASS
+     - +1.5 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 5,294 um2 of own cells
 
 Open items
 ----------

@@ -34,16 +34,16 @@ ce_top,bench_incompressible_expand_gbps,512.6
 ce_top,bench_incompressible_gbps,511.5
 ce_top,bench_load_end_ns,1826
 ce_top,bench_load_start_ns,371.9
-ce_top,cell_area_um2,5288.44
+ce_top,cell_area_um2,5294.29
 ce_top,core_area_um2,266303
 ce_top,die_area_um2,269128
 ce_top,excepted_endpoints,420
 ce_top,exceptions,20
-ce_top,hold_slack_ns,0.005816
+ce_top,hold_slack_ns,0.00563
 ce_top,max_delays_ns,0.74
 ce_top,period_ns,0.74
-ce_top,power_mw,634.612
-ce_top,setup_slack_ns,0.003603
-ce_top,synth_cells,18994
+ce_top,power_mw,634.409
+ce_top,setup_slack_ns,0.00154
+ce_top,synth_cells,18981
 ce_top,timed_endpoints,42378
-ce_top,wire_length_um,430169
+ce_top,wire_length_um,424498
