@@ -9,5 +9,7 @@ read_def $::env(PICTURE_DEF)
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
-save_image -resolution [expr {$longest / 600.0}] $::env(PICTURE_PNG)
+# Leave the supply wiring out, which covers the whole top from M7 to M9
+save_image -resolution [expr {$longest / 600.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
