@@ -34,8 +34,9 @@ run or move a check to another one, change its row here too.
        trunk clock.
      - placed and routed timing at SS, top and flat, of every clock-gating
        check
-     - passed at the top's sign-off slack check (36 of 36 items, commit
-       c158655); flat-1 misses 2.6 ps at SS only on input port paths
+     - passed: the top's whole sign-off (signoff-top-3, slack 36 of 36
+       items) and flat timing of both levels in both modes at SS and FF
+       (flat-2, worst setup +4.8 ps)
    * - R2
      - high
      - At idle a ``desc_ready`` frozen at 1 accepts a descriptor that no
@@ -137,9 +138,10 @@ run or move a check to another one, change its row here too.
        feeds M9 at bumps of at most 50 um pitch per rail over each pad's
        area.
      - signoff ir at both levels and the project's IR-sum script
-     - open: with the slices' current the top drops 3.62% (VDD) and 4.19%
-       (VSS) at 285 bump points a rail in signoff-top-2, and the slice's VSS
-       0.72%; the IR-sum script reads 4.10% and 4.91%
+     - passed: the slice drops 0.48% (signoff-slice-4) and the top 1.39%
+       (VDD) and 1.49% (VSS) with the slices' current (signoff-top-3), after
+       the top's M7 straps went to 2.7 um per rail and its M8 and M9 straps
+       to 2 um; the IR-sum script reads 1.86% and 1.97%
    * - R11
      - medium
      - A two-line buffer is refilled by line k+2 in the cycles in which

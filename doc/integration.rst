@@ -105,34 +105,34 @@ The SDC of the top carries it as the boundary latency of the AXI ports.
      - TT (ps)
      - FF (ps)
    * - 0
-     - 705.5
-     - 541.2
-     - 447.8
+     - 709.2
+     - 550.9
+     - 459.3
    * - 1
-     - 704.0
-     - 539.2
-     - 445.4
+     - 708.2
+     - 551.9
+     - 461.2
    * - 2
-     - 684.4
-     - 525.1
-     - 434.1
+     - 700.5
+     - 546.2
+     - 456.6
    * - 3
-     - 703.9
-     - 540.4
-     - 447.2
+     - 703.0
+     - 547.0
+     - 456.3
    * - 4
-     - 704.4
-     - 540.9
-     - 447.7
+     - 703.6
+     - 551.4
+     - 462.8
    * - 5
-     - 703.2
-     - 542.5
-     - 450.8
+     - 711.6
+     - 559.1
+     - 470.2
 
 The figures are the midpoint of early and late arrival in functional mode,
 measured by ``scripts/boundary_clock.tcl`` on the routed top with its slices
-(run flat-1). The top's own registers average 689.6, 530.1 and 440.5 ps at
-SS, TT and FF. Slice 2 sits about 20 ps early against the others at SS, and
+(run flat-2). The top's own registers average 703.7, 549.6 and 461.1 ps at
+SS, TT and FF. The slices' means lie within 11 ps of each other at SS, and
 the registers of one slice's AXI port spread over about 30 ps.
 
 Port budgets
@@ -180,9 +180,11 @@ Power pins
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. You feed both on
 M9 from supply points at a bump pitch of at most 50 um for each rail, each
-point over its pad's area. Over the 981 x 274 um die that is 285 points per
-rail. The slices have their own M6 straps, which the top's M8 straps reach
-through via stacks. You never connect to them directly.
+point over its pad's area. Over the 981 x 274 um die that is 95 pads per
+rail. Each pad covers three 2 um M9 straps, and the sign-off feeds each strap
+at three points under the pad, 855 points per rail. The slices have their
+own M6 straps, which the top's M7 straps cross every 2.7 um per rail and
+join through vias. You never connect to them directly.
 
 The static drop limit is 3% of the supply per rail, 21 mV at 0.70 V, counted
 from the M9 supply points. The engine uses 0.5% inside the slices and 2.5% in
@@ -199,9 +201,9 @@ the chip outside these 3%.
    * - SRAM power for IR drop, engine
      - 192 mW
    * - standard-cell power at full load, sustained workload, TT
-     - 328.0 mW (run flat-1)
+     - 327.2 mW (run flat-2)
    * - standard-cell power at idle, ring clock running, TT
-     - 6.17 mW, 1.9% of full load (run flat-1)
+     - 6.71 mW, 2.1% of full load (run flat-2)
 
 Resets
 ------

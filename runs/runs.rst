@@ -162,6 +162,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 5,294 um2 of own cells
+   * - `flat-2 <flat-2.rst>`_
+     - both, flat
+     - own measurements
+     - +4.8 ps
+     - 0
+     - +6.9 ps
+     - 
+     - 
+     - 
 
 Open items
 ----------
