@@ -716,6 +716,12 @@ A grid up to M9 fed at one point per bump at 50 um pitch measured about 2.2%
 at the slices' SRAM density alone (review R10), so the top feeds M9 at bumps
 of at most 50 um pitch for each rail, each over its pad area.
 
+The drop analysis takes each slice's current in at the middle of each of its
+M6 supply pins, which concentrates 100 mW on one line down the slice. The
+top's M7 straps therefore cross the slices' pins every 2.7 um per rail, and
+its M8 and M9 straps are 2 um wide, the widest that the rules allow. Each
+pad covers three M9 straps.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
