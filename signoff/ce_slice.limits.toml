@@ -1,7 +1,8 @@
 # Compressor slice partition (six identical instances), from the specification
 kind = "block"
 kit = "asap7"
-cells = 90000
+# Planned size from the first synthesis at LANES = 16
+cells = 67000
 
 [limits]
 ir_drop_pct = 0.5
@@ -34,3 +35,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at RTL freeze: 56% utilization at 1:1.5 gives 153.7 x 230.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 35430

@@ -1,7 +1,8 @@
 # Engine top with its spine, from the specification
 kind = "block"
 kit = "asap7"
-cells = 70000
+# Planned size of the top's own cells, from its first synthesis
+cells = 19000
 
 [limits]
 ir_drop_pct = 2.5
@@ -78,3 +79,8 @@ min = 518.0
 [[goal]]
 figure = "bench_expand_gbps"
 min = 518.0
+
+# Outline at RTL freeze: six slices, channels of at most 12 um, spine and south band
+[[goal]]
+figure = "die_area_um2"
+max = 269200
