@@ -95,19 +95,23 @@ foreach side {west east} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 
-    # Keep ordinary logic off the pin edge; repair buffers may still go there
+    # Keep every cell off the pin edge, so that the pins stay open to the
+    # router. A soft keep-out let the placers and the clock gate sizing put
+    # registers there, and hold buffers find room just outside it. The rows
+    # are cut back to the keep-out's edge below.
     set dbu_box {}
     foreach value $keepout { lappend dbu_box [expr {round($value * 1000)}] }
-    set blockage [odb::dbBlockage_create $block {*}$dbu_box]
-    $blockage setSoft
+    odb::dbBlockage_create $block {*}$dbu_box
     puts [format "floorplan: %s %s at %.2f %.2f" $name $orient $x $y]
     set y [snap_up [expr {$y + $height + $macro_gap}] $macro_step]
   }
 }
 
-# Taps, with rows cut around the macros
+# Taps, with rows cut around the macros. The macros stand flush with the
+# core's east and west edges, so the wider halo in x only takes the rows out
+# of the pin-edge keep-outs, and no end cap stands inside one.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x [expr {max($macro_halo, $macro_pin_keepout)}] -halo_width_y $macro_halo
 
 # Power grid, with the M6 straps as the block's supply pins
 proc strap_options {settings} {
