@@ -181,11 +181,11 @@ proc covered {x1 y1 x2 y2} {
 }
 
 if {$block_name eq "ce_slice"} {
-  # Utilization of cells, taps and macros over the core, in its band
+  # Utilization of cells, taps and macros over the die, in its band
   set band 0.05
-  set measured [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+  set measured [expr {($cell_area + $macro_area) / ([um [$die dx]] * [um [$die dy]])}]
   item utilization [expr {abs($measured - $utilization) <= $band}] \
-    [format "%.1f%% of the core, target %.0f%% within %.0f points" [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $band}]]
+    [format "%.1f%% of the die, target %.0f%% within %.0f points" [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $band}]]
 
   # Macros: west column mirrored, east column R0, pin edges facing the channel
   set wrong {}

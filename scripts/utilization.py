@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline and utilization of a layout stage: cells, taps and macros over the core."""
+"""Outline and utilization of a layout stage: cells, taps and macros over the die."""
 
 import argparse
 
@@ -47,12 +47,13 @@ def main():
             taps += area
         else:
             cells += area
-    utilization = 100.0 * (cells + taps + macros) / core_area
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    utilization = 100.0 * (cells + taps + macros) / die_area
 
-    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um = {die_area:.0f} um2, "
           f"core {right - left:.2f} x {top - bottom:.2f} um = {core_area:.0f} um2")
     print(f"cells {cells:.0f} um2, taps {taps:.0f} um2, macros {macros:.0f} um2")
-    print(f"utilization {utilization:.1f}%")
+    print(f"utilization {utilization:.1f}% of the die ({100.0 * (cells + taps + macros) / core_area:.1f}% of the core)")
     if args.target is not None:
         verdict = "pass" if abs(utilization - args.target) <= args.tolerance else "fail"
         print(f"target {args.target:.0f}% within {args.tolerance:.0f} points: {verdict}")
