@@ -202,6 +202,19 @@ arrival at the port registers.
 The ring clock tree is ungated. It is small, runs at 200 MHz, and the ring
 must answer at idle.
 
+Scan
+~~~~
+
+The engine has 16 scan chains. Chains 0 to 14 hold core-domain flip-flops
+and chain 15 holds the ring domain, so no chain mixes the two. Chain i enters
+at ``scan_in[i]``, runs through chain i of slices 0 to 5 from west to east,
+and then back west through the top's own flip-flops of its domain to
+``scan_out[i]``. The top's segment comes last because the scan ports stand
+at the spine's west end: a chain that ended in slice 5 would need a wire back
+across the whole top within one shift cycle, while the top's own flip-flops
+lie along the spine and bring the chain home. A chain never ends on a
+synchronizer's first stage.
+
 Resets
 ------
 
