@@ -61,7 +61,7 @@ FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
 export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC
 
 .PHONY: all synth floorplan place cts route final eco gds views equiv measure picture checks \
-        ci-flow clean-block FORCE
+        ci-flow equiv-final clean-block FORCE
 .DELETE_ON_ERROR:
 
 all: gds views equiv
@@ -237,18 +237,23 @@ ci-flow:
 	done
 	@$(MAKE) --no-print-directory BLOCK=ce_slice checks CHECK_STAGES="$(call CI_STAGES,ce_slice)"
 	@$(MAKE) --no-print-directory BLOCK=ce_top checks CHECK_STAGES="$(call CI_STAGES,ce_top)"
+	@$(MAKE) --no-print-directory equiv-final
+	@echo "ci-flow: pass"
+
+# Equivalence of each level's last netlist with its RTL. A proof that stays
+# undecided is accepted only while signoff/pending lists it.
+equiv-final:
 	@for level in ce_slice ce_top; do \
 	  case $$level in ce_slice) stage=$(FINAL_STAGE_ce_slice);; ce_top) stage=$(FINAL_STAGE_ce_top);; esac; \
 	  key=equiv_$${level}_$$stage; \
-	  echo "ci-flow: $$level equivalence of $$stage with the RTL"; \
+	  echo "equiv-final: $$level equivalence of $$stage with the RTL"; \
 	  if $(MAKE) --no-print-directory BLOCK=$$level equiv EQUIV_STAGE=$$stage; then \
 	    if grep -q "^$$key " signoff/pending; then \
-	      echo "ci-flow: $$level equivalence passes, so $$key must leave signoff/pending"; exit 1; fi; \
+	      echo "equiv-final: $$level equivalence passes, so $$key must leave signoff/pending"; exit 1; fi; \
 	  elif grep -q "^$$key " signoff/pending; then \
-	    echo "ci-flow: $$level equivalence not proved, open in signoff/pending"; \
+	    echo "equiv-final: $$level equivalence not proved, open in signoff/pending"; \
 	  else exit 1; fi; \
 	done
-	@echo "ci-flow: pass"
 
 clean-block:
 	rm -rf $(BUILD)

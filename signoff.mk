@@ -1,6 +1,7 @@
 # Sign-off of both levels and the project's own measurements
 
 SIGNOFF         ?= signoff
+SIGNOFF_FLAGS   ?= --record
 TIMER           ?= sta
 MEASURE_THREADS ?= 4
 SIGNOFF_DIR     := build/signoff
@@ -32,18 +33,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# Both levels from the sources to GDS, views and equivalence, through the
-# ECO stage where a level's last layout is its ECO
+# Both levels from the sources to GDS and views, through the ECO stage where
+# a level's last layout is its ECO, and the equivalence of each last netlist
 signoff-build:
-	@$(MAKE) --no-print-directory BLOCK=ce_slice all
-	@$(MAKE) --no-print-directory BLOCK=ce_top all
+	@$(MAKE) --no-print-directory BLOCK=ce_slice gds views
+	@$(MAKE) --no-print-directory BLOCK=ce_top gds views
+	@$(MAKE) --no-print-directory equiv-final
 
 # The sign-off command, whole, at each level, the slice first because the
-# top's check of its hardened blocks reads the slice's run
+# top's check of its hardened blocks reads the slice's run. Each run writes
+# its main figures to runs/signoff.csv, which its record check then compares.
 signoff-ce_slice signoff-ce_top: signoff-%:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $* into $(SIGNOFF_DIR)/$*, log $(SIGNOFF_DIR)/$*.log"
-	@$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(SIGNOFF_DIR)/$*.log; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
 
 # Flat timing across both levels, one session for each mode and corner.
