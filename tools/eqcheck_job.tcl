@@ -26,6 +26,79 @@ write_reference -findings $input_dir/ref.findings $input_dir/ref.v
 # Hints of the synthesis run; the netlist is already in place
 file copy -force $build_dir/synth/hints $input_dir/hints
 
+# Root clock muxes
+#
+# The checker does not carry a held select through a library mux on a clock,
+# so a clock gate that synthesis inferred behind an instantiated gate on the
+# mux's output keeps a latch without partner, and the proof ends without an
+# answer. With its select held low the mux passes its first input, so it is
+# written as a buffer of that input in both designs, once the select is seen
+# to come from a held input.
+proc name_pattern {name} {
+  return "[regsub -all {\W} $name {\\&}]\\s*"
+}
+
+proc pin_net {body pin} {
+  if {![regexp "\\.$pin\\(\\s*(\\\\\\S+|\[^\\s()\]+)\\s*\\)" $body -> net]} { return "" }
+  return $net
+}
+
+# Trace a net back through assigns, buffers and inverters
+proc net_source {text net} {
+  set inversions 0
+  for {set step 0} {$step < 64} {incr step} {
+    set pattern [name_pattern $net]
+    if {[regexp "assign\\s+$pattern=\\s*(\\\\\\S+|\[^\\s;\]+)\\s*;" $text -> source]} {
+      set net $source
+      continue
+    }
+    if {![regexp -indices "\\.Y\\(\\s*$pattern\\)" $text output]} { break }
+    set start [expr {[string last ";" $text [lindex $output 0]] + 1}]
+    set instance [string range $text $start [string first ";" $text [lindex $output 0]]]
+    regexp {^\s*(\S+)} $instance -> cell
+    if {[string match INV* $cell]} {
+      incr inversions
+    } elseif {![string match BUF* $cell] && ![string match HB* $cell]} {
+      break
+    }
+    set net [pin_net $instance A]
+  }
+  return [list $net [expr {$inversions % 2}]]
+}
+
+proc open_clock_muxes {file muxes held} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+
+  foreach mux $muxes {
+    set pattern "AO22\\w*\\s+\\\\?[name_pattern $mux]\\((\[^;\]*)\\);"
+    if {![regexp -indices $pattern $text whole] || ![regexp $pattern $text -> body]} {
+      error "$file: no AO22 cell $mux"
+    }
+
+    # Check that B2 is the held input and A2 its complement
+    lassign [net_source $text [pin_net $body B2]] select inverted
+    lassign [net_source $text [pin_net $body A2]] select_n inverted_n
+    if {$select ni $held || $select_n ne $select || $inverted || !$inverted_n} {
+      error "$file: the select of $mux does not come from a held input"
+    }
+
+    set buffer "BUFx2_ASAP7_75t_L \\$mux (.A([pin_net $body A1] ), .Y([pin_net $body Y] ));"
+    set text [string replace $text {*}$whole $buffer]
+  }
+
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+set clock_muxes $::env(EQ_MUXES)
+if {[llength $clock_muxes]} {
+  open_clock_muxes $input_dir/ref.v $clock_muxes $::env(EQ_HOLD)
+  open_clock_muxes $input_dir/net.v $clock_muxes $::env(EQ_HOLD)
+}
+
 # An x or undriven net in the RTL may take any value in the netlist
 set golden_x free
 set channel [open $input_dir/ref.findings]
@@ -63,10 +136,10 @@ puts $channel "clock: \[[join $clocks {, }]\]"
 puts $channel "control_rule: off"
 puts $channel "hints: \['in/hints'\]"
 puts $channel "threads: $::env(THREADS)"
-puts $channel "budget_wall_s: 3600"
+puts $channel "budget_wall_s: 1200"
 puts $channel "report_json: report.json"
 set held [lmap name $::env(EQ_HOLD) {format "%s: 0" $name}]
 if {[llength $held]} { puts $channel "constants: {[join $held {, }]}" }
 foreach line $needed { puts $channel $line }
 close $channel
-puts "eqcheck job: $::env(EQUIV_STAGE), golden_x $golden_x, [llength $rtl_files] sources, clocks $::env(EQ_CLOCKS), held {$held}, from the hints: $needed"
+puts "eqcheck job: $::env(EQUIV_STAGE), golden_x $golden_x, [llength $rtl_files] sources, clocks $::env(EQ_CLOCKS), held {$held}, from the hints: $needed, muxes as buffers {$clock_muxes}"

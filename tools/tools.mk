@@ -54,12 +54,16 @@ EQUIV_STAGE ?= 1_synth
 EQ_DIR      := $(BUILD)/equiv/$(EQUIV_STAGE)
 
 # The root clock muxes of the top pass scan_clk only in test mode, and the
-# check proves the top only with test_mode held low (inconclusive without)
-EQ_HOLD_ce_top := test_mode
+# check proves the top only with test_mode held low (inconclusive without).
+# Under that hold the job writes each root mux as a buffer of its functional
+# clock in both designs, since the checker does not carry the held select
+# through a mux on a clock.
+EQ_HOLD_ce_top  := test_mode
+EQ_MUXES_ce_top := u_clock.u_core_mux.u_mux u_clock.u_ring_mux.u_mux
 EQ_CLOCKS   := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("designs/$(BLOCK).json"))["clocks"]))' 2>/dev/null)
 EQ_INPUTS   := $(BUILD)/$(EQUIV_STAGE).v $(RTL_FILES) tools/eqcheck_job.tcl flow/lib/equiv_netlist.tcl $(FLOW_COMMON) \
                $(filter %_SS.lib,$(BLOCK_VIEWS))
-$(eval $(call stamp,equiv_$(EQUIV_STAGE),$(EQ_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) $(EQ_CLOCKS) $(EQ_HOLD_$(BLOCK))))
+$(eval $(call stamp,equiv_$(EQUIV_STAGE),$(EQ_INPUTS),$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION) $(EQ_CLOCKS) $(EQ_HOLD_$(BLOCK)) $(EQ_MUXES_$(BLOCK))))
 SECTIONS_equiv_$(EQUIV_STAGE) := $(SECTIONS_equiv)
 
 equiv: $(EQ_DIR)/pass
@@ -71,7 +75,7 @@ $(EQ_DIR)/pass: $(BUILD)/stamps/equiv_$(EQUIV_STAGE)
 	  EQ_DIR=$(EQ_DIR) EQUIV_STAGE=$(EQUIV_STAGE) $(PNR) $(PNR_FLAGS) flow/lib/equiv_netlist.tcl \
 	    > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }; fi
 	@SYNTH_FILES=$(BUILD)/synth/files.txt EQ_DIR=$(EQ_DIR) EQUIV_STAGE=$(EQUIV_STAGE) EQ_CLOCKS="$(EQ_CLOCKS)" \
-	  EQ_HOLD="$(EQ_HOLD_$(BLOCK))" \
+	  EQ_HOLD="$(EQ_HOLD_$(BLOCK))" EQ_MUXES="$(EQ_MUXES_$(BLOCK))" \
 	  $(SYNTH) tools/eqcheck_job.tcl > $(EQ_DIR)/prepare.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/prepare.log; exit 1; }
 	@grep '^eqcheck job' $(EQ_DIR)/prepare.log
