@@ -10,3 +10,11 @@ set eco_setup_margin 8
 set eco_hold_margin 4
 set eco_path_count 5000
 set eco_rounds 1
+
+# The input ports' windows between setup at SS and hold at FF are about
+# 14 ps wide, and hold buffers fill most of their paths. SLVT buffers and
+# delay cells lose less of that window, since their delay grows less from FF
+# to SS (1.61 to 1.69 times against 1.70 to 1.78 for LVT), so every path
+# within the setup margin has its hold buffers taken out and put back in SLVT.
+set eco_hold_rework_margin 8
+set eco_hold_dont_use {HB*_ASAP7_75t_L BUF*_ASAP7_75t_L}

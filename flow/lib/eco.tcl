@@ -37,10 +37,12 @@ global_route -start_incremental
 # Hold buffers that the repair at global routing put on paths that now miss
 # setup come out first, since the extracted wires may need fewer of them.
 # The hold repair behind puts back what hold still needs. Each round repeats
-# both on the slack that the last one left.
-proc hold_buffers_on_failing_paths {count} {
+# both on the slack that the last one left. A level may take them off every
+# path within a setup margin of its own, and keep some cells out of the hold
+# repair alone.
+proc hold_buffers_on_failing_paths {count {slack_max 0}} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count $count -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count $count -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if {$cell eq "" || ![string match hold* [get_full_name $cell]]} { continue }
@@ -50,15 +52,19 @@ proc hold_buffers_on_failing_paths {count} {
   return [lsort -unique $found]
 }
 
+if {![info exists eco_hold_rework_margin]} { set eco_hold_rework_margin 0 }
+if {![info exists eco_hold_dont_use]} { set eco_hold_dont_use {} }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$eco_setup} {
-    set hold_buffers [hold_buffers_on_failing_paths $eco_path_count]
+    set hold_buffers [hold_buffers_on_failing_paths $eco_path_count $eco_hold_rework_margin]
     puts "eco: round $round, [llength $hold_buffers] hold buffers on paths that miss setup"
     if {[llength $hold_buffers]} { remove_buffers {*}$hold_buffers }
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$eco_hold} {
+    if {[llength $eco_hold_dont_use]} { set_dont_use $eco_hold_dont_use }
     repair_timing -hold -hold_margin $eco_hold_margin
+    if {[llength $eco_hold_dont_use]} { unset_dont_use $eco_hold_dont_use }
   }
   puts [format "eco: round %d ends with setup %.1f ps and hold %.1f ps" $round \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
