@@ -13,8 +13,13 @@ CLOCK_CORNERS   := SS TT FF
 # Last layout of each level, as the flow names it
 SLICE_LAYOUT = build/ce_slice/$(or $(FINAL_STAGE_ce_slice),6_final)
 TOP_LAYOUT   = build/ce_top/$(or $(FINAL_STAGE_ce_top),6_final)
-LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_LAYOUT).spef \
-                SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_LAYOUT).spef
+# The measurements read the parasitics of each level's sign-off run, so that
+# they and sign-off choose the port-budget reference on the same wires. The
+# kit has one set of extraction rules, so the slow corner's file serves all.
+TOP_SPEF     = $(SIGNOFF_DIR)/ce_top/parasitics/SS.spef
+SLICE_SPEF   = $(SIGNOFF_DIR)/ce_slice/parasitics/SS.spef
+LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_SPEF) \
+                SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_SPEF)
 
 # Steps of a sign-off run, in order
 SIGNOFF_STEPS := signoff-build signoff-ce_slice signoff-ce_top flat-timing boundary-clock ir-sum idle-power \
@@ -85,8 +90,8 @@ ir-sum:
 # Idle against full-load standard-cell power, from a simulation of the workload
 idle-power:
 	@python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
-	  --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_LAYOUT).spef \
-	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_LAYOUT).spef
+	  --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_SPEF) \
+	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_SPEF)
 
 # SLVT share and utilization of each level's final layout
 slvt-share:

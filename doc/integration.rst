@@ -169,6 +169,15 @@ Port budgets
        the core chains take 250 ps in and 400 ps out on ``clk`` and the ring
        chain 2.0 ns on ``ring_clk``
 
+In each mode and corner the budgets of a clock count from one reference
+register: the top's own register whose clock arrival lies nearest the mean
+arrival of the top's own registers, with the slices' registers left out. The
+sign-off of the top and the flat timing of both levels pick it by that rule
+from the same parasitics, those of sign-off's extraction. Picked from the
+flow's parasitics instead, the two runs had chosen different registers 2.6
+ps apart at SS and 6.3 ps at FF, because several hundred registers lie
+within half a picosecond of the mean (run margins-1).
+
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are asynchronous and are
 synchronized inside, and ``test_mode`` is static in each mode. Every port of
