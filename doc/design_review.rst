@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, and
 once more after the first round of fixes. Each fault below was shown with a
 concrete failing case, and *Hessonite-CE plan* and *Hessonite-CE interface*
 were changed as the fix column says. The rows R1 to R13 come from the first
-review and S1 to S5 from the second.
+review and S1 to S5 from the second. The rows E1 to E11 come from the review
+of *Hessonite-CE ECO plan*, which changed that plan and the ECO's RTL patch.
 
 The column "covered by" names the testbench run (``+test=NAME``) or the
 layout run that must show the fault fixed. The status column says whether
@@ -171,8 +172,7 @@ run or move a check to another one, change its row here too.
        tile 1596's codes.
      - The bypass decides hit or miss on the whole local tile index being
        written.
-     - ``+test=ordering`` on the ECO patch, with T and T + 1536 meeting in
-       one cycle
+     - ``+test=table_bypass`` on the ECO patch
      - planned
    * - S1
      - high
@@ -230,3 +230,112 @@ run or move a check to another one, change its row here too.
      - ``+test=errors``, with every rejection case and an unchanged memory
        afterwards
      - passed in bench-1
+   * - E1
+     - high
+     - Table-read beats return back to back, so fills are offered in D - 2,
+       D - 1 and D around the done report in D of a compress of tile X, and
+       a look-up of another tile comes in D - 1. If the waiting fills went
+       first, X's allocation would be taken only after the same-tile hold
+       ends, and the expand of X would decode the new data with X's old
+       codes.
+     - None in the RTL. ``tile_ctrl`` takes a waiting allocation ahead of
+       every waiting fill, so the size table takes it by D + 4, at least two
+       cycles before the expand of X can meet it. The ECO plan states this
+       order, and the patch asserts its bound (``allocation_in_time``).
+     - ``+test=table_bypass``, case C1 with three table-read beats in D - 6
+       to D - 4 and a look-up in D - 1, and the broken copy with fills first
+       failing ``allocation_in_time``
+     - planned
+   * - E2
+     - medium
+     - Assertion ``lookup_after_own_compress`` missed an allocation taken in
+       the look-up's own cycle, and no new assertion had been seen to fail.
+     - The assertion also fires on an allocation taken in the look-up's
+       cycle or the cycle before, and each assertion has a broken RTL copy
+       that must trip it.
+     - ``make eco-assertions``
+     - planned
+   * - E3
+     - medium
+     - The ``[frozen]`` table kept the placement while the stage removes the
+       cell in front of ``result_hit_q`` and may resize and move registers
+       that drive the edge nets, and its start was the router's database,
+       which sign-off cannot read.
+     - The start is the frozen routed DEF, the removed cell is listed by
+       name under ``except`` with its reason, no register is resized (their
+       nets are buffered instead), and no cell may move except named ones.
+     - ``signoff run --only frozen`` on the ECO'd slice DEF
+     - planned
+   * - E4
+     - medium
+     - The directed test exercised 4 of the 26 compare bits, so a compare of
+       bits 8:0 alone passed every case, and equivalence would then prove the
+       netlist equal to that faulty RTL.
+     - For each bit k from 0 to 25, a meeting at L0 - 1 and at L0 between
+       local index 10 and 10 XOR 2^k, spread over the six slices, and one
+       mutant for each bit.
+     - ``+test=table_bypass``, compare-bit set-ups, and ``make eco-mutants``
+     - planned
+   * - E5
+     - low
+     - Decap cells put back after routing can break spacing to the new
+       wires.
+     - Decap is put back after legalization and before detailed routing,
+       and only fill after routing.
+     - DRC of the ECO'd slice in its sign-off
+     - planned
+   * - E6
+     - low
+     - The codes of the write and of the bank's old entry were not sure to
+       differ in every bit, so a mutant of one select could pass.
+     - In C2 and C4 they differ in all 128 bits (codes 7 and 8 alternating
+       against 8 and 7).
+     - ``+test=table_bypass`` and ``make eco-mutants``
+     - planned
+   * - E7
+     - low
+     - A bypass keyed on a matching ``pending_index`` alone, without the bank
+       write, changes results only after an invalidate or a reset, which the
+       test did not reach.
+     - In C8 the fill of 60 is the last cache write before the invalidate,
+       and a look-up issues in the first cycle after a core reset.
+     - ``+test=table_bypass``, C8 and the reset set-up, and ``make
+       eco-mutants``
+     - planned
+   * - E8
+     - low
+     - The check of the test against the two rules gave one verdict per run,
+       so a sweep that missed its window could still pass.
+     - A verdict for every case and point. C2 to C6 must fail on the frozen
+       RTL under the ECO'd rule at exactly L0 - 1 and L0, each slice's L0
+       comes from its own AR, and a named run applies the mutants.
+     - ``make eco-rules`` and ``make eco-mutants``
+     - planned
+   * - E9
+     - low
+     - The slack figures were optimistic: the index registers drive about
+       60 um of wire, the select was costed without its derate, and the hit
+       path needs the whole 27-input AND.
+     - Corrected estimates: 364.2 ps on the bank output path, 267.2 ps on
+       the compare to the selects and 352.2 ps on the hit path, all still
+       positive.
+     - timing of the ECO'd slice at SS in its sign-off
+     - planned
+   * - E10
+     - low
+     - *Hessonite-CE plan*, section Size-table cache, still stated the frozen
+       release's read-before-write as the rule.
+     - It states that as the frozen release's behaviour and refers to both
+       outcomes in *Hessonite-CE interface*.
+     - none, a change of the plan's text
+     - planned
+   * - E11
+     - low
+     - The fill of a table read that returned SLVERR or DECERR was not
+       specified, so in C4 the second expand could seem to take undefined
+       codes with status 0.
+     - An errored fill is never offered to the size table, so it neither
+       writes the banks nor performs, as the frozen RTL already does. C4
+       runs once with SLVERR on the first table read.
+     - ``+test=table_bypass``, C4 with SLVERR
+     - planned

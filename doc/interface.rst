@@ -834,14 +834,63 @@ nothing and writes its 64 beats of zeros.
 Where requests meet
 -------------------
 
+The rows on the size-table cache give the outcome of the ECO'd release first
+and that of the frozen release after it. The frozen release is the design of
+the first sign-off, and the ECO'd release adds the size-table bypass of
+*Hessonite-CE ECO plan*. A cache write is a compress tile's allocation or the
+fill of a miss. It meets the look-up of an expand tile when the size table
+takes it in the look-up's cycle or in the cycle before, and at most one write
+can meet a look-up. In both releases such a write reaches the cache at the end
+of the second cycle after the look-up, and a write taken in the cycle before
+the look-up waits one cycle for the look-up's read. A write taken earlier is
+seen by the look-up and a write taken later is not, in both releases. The
+entry is bits 7:0 of the local index T div 6, the sector bits 7:3 and the tag
+bits 25:8. *Hessonite-CE ECO plan*, section Verification, gives the port
+timing that makes a look-up and a write meet.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - a size-table read and a write to the same entry in one cycle
-     - the read returns the entry as it was and its old tag decides hit or
-       miss; the write is done one cycle later
+   * - look-up of tile T and the allocation of a compress of T
+     - cannot meet in either release, because the look-up of T waits until
+       the compress of T has finished, as the row on a compress of T and an
+       expand of T states, and the allocation is written by then
+   * - the allocation of a compress tile and waiting miss fills
+     - the allocation is written first. The size table takes it at the
+       latest in the fourth cycle after the tile's done report, and the
+       fills follow in their order.
+   * - look-up of tile T and the fill of an earlier miss of T
+     - ECO'd: hit with the codes of the fill, and no second table read.
+       Frozen: miss, a second table read of T, and its fill writes the same
+       codes again.
+   * - look-up of tile T and a write of another tile with the same entry,
+       such as T + 1536
+     - ECO'd: miss and a table read of T, because the write takes the entry.
+       Frozen: the entry as it was decides, so T hits with its own codes if
+       it was cached.
+   * - look-up of tile T and a write to another entry of T's sector with
+       another tag
+     - ECO'd: miss and a table read of T, because the new tag clears the
+       sector's other valid bits. Frozen: the entry as it was decides.
+   * - look-up of tile T and a write to another entry with T's tag, or to
+       another sector
+     - both: the entry as it was decides, since the write does not change it
+   * - look-up in the cycle of an invalidate
+     - both: miss. No cache write is offered or pending in the cycle of an
+       invalidate.
+   * - look-up in the first cycles after a core reset
+     - both: miss. The reset clears every valid bit and any pending cache
+       write, and no cache write reaches the banks in the first two cycles
+       after it.
+   * - the fill of a table read that returned SLVERR or DECERR
+     - never written to the cache, in both releases. The tile ends with the
+       read-error status, and a later look-up of T misses and reads the
+       table again.
+   * - a write to one of the two size-table banks alone
+     - cannot happen: every write carries the whole 128-bit entry to both
+       banks
    * - compress of tile T, then expand of T in the same slice
      - the expand looks up T only after the compress has written the cache
        and reads its data only after the compress's last write response, so

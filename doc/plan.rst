@@ -414,14 +414,20 @@ those of lines 16 to 31, so one cycle reads a whole 128-bit entry.
    * - port conflict
      - single-port banks, a read has priority and a colliding write waits
        one cycle
+   * - write order
+     - one write port, which a waiting compress allocation takes ahead of
+       waiting miss fills
    * - invalidate
      - clears every valid bit, after the slice's earlier commands and before
        any later look-up
 
-A read in the cycle of a write to the same entry returns the entry as it was,
-and its old tag decides hit or miss, as *Hessonite-CE interface* states in
-section Where requests meet. A miss read waits until the slice has no table
-write outstanding. The tags and valid bits are 832 flip-flops.
+In the frozen release a read that meets a write to the same entry returns the
+entry as it was, and its old tag decides hit or miss. The ECO'd release, with
+the bypass of section ECO, returns the entry as the write leaves it.
+*Hessonite-CE interface*, section Where requests meet, gives the outcome of
+each case in both releases. A fill from a table read that returned an error
+is never written. A miss read waits until the slice has no table write
+outstanding. The tags and valid bits are 832 flip-flops.
 
 Tile buffer
 ~~~~~~~~~~~
@@ -837,3 +843,49 @@ all six instances get it with the outline and pins unchanged. The frozen RTL
 and scripts stay as they are, the change is a patch in ``eco/``, and the ECO
 runs as a script on the routed slice database with its own sign-off
 configuration.
+
+*Hessonite-CE ECO plan* (the ECO plan) gives the change in full: its cases,
+logic, timing, layout stage, goals and tests. A write meets a look-up when the
+size table takes it in the look-up's cycle or in the cycle before, and it then
+reaches the banks in the look-up's data cycle. In that cycle the bypass
+compares the look-up's local index with the index of the write. On a full
+match the look-up hits and ``codes_q`` takes the write's 128 code bits instead
+of the bank output. A write to the look-up's sector with another tag makes it
+miss. The ECO changes the input logic of 129 existing registers
+(``codes_q[127:0]`` and ``result_hit_q`` in ``size_table``) and adds none, so
+the scan chains and the clock tree stay as they are. A compress allocation
+still cannot meet a look-up of its own tile, because the allocation goes ahead
+of waiting fills and is written by the fourth cycle after the done report,
+while the look-up waits for the compress to retire. The slack figures below
+are estimates of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - logic added to the 66,611 synthesized cells of the slice
+     - 171 cells in the synthesis of the patched slice, with one select
+       between each bank output bit and its register
+   * - slack of the bank output path at SS, 218 ps clock-to-output with the
+       10% derate
+     - 364.2 ps, against 399.1 ps without the select
+   * - slack of the compare path to the selects at SS
+     - 267.2 ps
+   * - slack of the compare path to ``result_hit_q`` at SS
+     - 352.2 ps
+   * - slice goals of the ECO's sign-off
+     - at most 350 cells added, one removed (the inverter in front of
+       ``result_hit_q``), 50 resized, none moved and 1,000 nets rerouted,
+       with no register resized
+   * - top goals of the ECO's sign-off
+     - at most 6 cells added, none moved and 12 nets rerouted
+   * - directed test
+     - ``+test=table_bypass``, which fails on the frozen RTL at exactly the
+       two meeting cycles and passes on the patched RTL
+
+The whole sign-off runs again on the ECO'd release at both levels, with the
+limits of the frozen release: function, equivalence, crossings, timing in
+both modes at SS and FF, layout, DRC and LVS, and the ``[frozen]`` check
+against the frozen routed DEF. The project's own scripts then repeat their
+measurements on it.
