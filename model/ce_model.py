@@ -17,6 +17,11 @@ SLICES = 6
 CACHE_ENTRIES = 256
 SECTOR_ENTRIES = 8
 
+# Size-table rules for a look-up that meets a cache write, and the cycles,
+# relative to the look-up, in which a write that the size table takes meets it
+TABLE_RULES = ("frozen", "eco")
+MEETING_OFFSETS = (-1, 0)
+
 # Line codes
 ZERO = 0
 REPEAT = 1
@@ -245,9 +250,19 @@ class Completion:
 
 # Size-table cache of one slice
 
+@dataclass
+class CacheWrite:
+    local: int
+    codes: object
+    offset: int = 0
+
+
 class SizeCache:
 
-    def __init__(self):
+    def __init__(self, rule="frozen"):
+        if rule not in TABLE_RULES:
+            raise ValueError(f"unknown table rule {rule}")
+        self.rule = rule
         self.tags = [0] * (CACHE_ENTRIES // SECTOR_ENTRIES)
         self.valid = [False] * CACHE_ENTRIES
         self.codes = [None] * CACHE_ENTRIES
@@ -275,12 +290,29 @@ class SizeCache:
     def invalidate(self):
         self.valid = [False] * CACHE_ENTRIES
 
+    # A write taken two or more cycles before the look-up is seen and one taken
+    # after it is not. Under the frozen rule a meeting write lands after the
+    # look-up, under the eco rule before it.
+    def lookup_beside(self, local, write):
+        seen = write.offset < MEETING_OFFSETS[0]
+        if write.offset in MEETING_OFFSETS:
+            seen = self.rule == "eco"
+        if seen:
+            self.allocate(write.local, write.codes)
+            return self.lookup(local)
+        result = self.lookup(local)
+        self.allocate(write.local, write.codes)
+        return result
+
 
 # Engine
 
 class Engine:
 
-    def __init__(self, memory=None, enable=0xFF, table_base=0):
+    def __init__(self, memory=None, enable=0xFF, table_base=0, table_rule="frozen"):
+        if table_rule not in TABLE_RULES:
+            raise ValueError(f"unknown table rule {table_rule}")
+        self.table_rule = table_rule
         self.memory = {} if memory is None else memory
         self.enable = enable
         self.table_base = table_base
@@ -290,7 +322,9 @@ class Engine:
         self.reset_core()
 
     def reset_core(self):
-        self.caches = [SizeCache() for _ in range(SLICES)]
+        self.caches = [SizeCache(self.table_rule) for _ in range(SLICES)]
+        self.table_reads = [0] * SLICES
+        self.held_fill = None
         self.err_status = [0] * SLICES
         self.tiles_compressed = [0] * SLICES
         self.tiles_expanded = [0] * SLICES
@@ -376,7 +410,11 @@ class Engine:
             return WRITE_ERROR, 0, True
         return DONE, packed_beats(len(packed)), True
 
-    def expand(self, source, destination, table_base):
+    # A meeting is a cache write of the same slice (CacheWrite) that the size
+    # table takes beside this tile's look-up. With hold_fill the fill of a miss
+    # is kept in held_fill instead of the cache, for a later look-up to meet.
+    # A table read that fails leaves no fill.
+    def expand(self, source, destination, table_base, meeting=None, hold_fill=False):
         tile_index = source
         slice_index = tile_index % SLICES
         local = tile_index // SLICES
@@ -384,12 +422,18 @@ class Engine:
         self.tiles_expanded[slice_index] += 1
 
         # Look up, or fill on a miss
-        hit, codes = cache.lookup(local)
+        if meeting is None:
+            hit, codes = cache.lookup(local)
+        else:
+            hit, codes = cache.lookup_beside(local, meeting)
         defined = True
         status = DONE
+        if hold_fill:
+            self.held_fill = None
         if hit and codes is None:
             defined = False
         elif not hit:
+            self.table_reads[slice_index] += 1
             entry, read_error, unknown = self.read(table_address(table_base, tile_index), 16)
             if read_error:
                 status = READ_ERROR
@@ -397,7 +441,10 @@ class Engine:
                 defined = False
             else:
                 codes = unpack_entry(entry)
-                cache.allocate(local, codes)
+                if hold_fill:
+                    self.held_fill = CacheWrite(local, tuple(codes))
+                else:
+                    cache.allocate(local, codes)
 
         if defined and status == DONE and not legal(codes):
             self.err_status[slice_index] |= 1

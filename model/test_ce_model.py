@@ -485,3 +485,220 @@ def test_vectors_regenerate(tmp_path):
     output = tmp_path / "tiles.memh"
     subprocess.run([sys.executable, str(GENERATOR), "--out", str(output)], check=True, capture_output=True)
     assert output.read_bytes() == CASES.read_bytes()
+
+
+# Size-table writes that meet a look-up
+#
+# Slice 0 examples: tile 60 is local index 10, tile 1596 is 266 (entry 10, tag
+# 1), tile 48 is 8 and tile 120 is 20. Codes 7/8 against 8/7 make every one of
+# the 128 entry bits differ.
+
+OLD_CODES = tuple(7 if line % 2 == 0 else 8 for line in range(m.TILE_LINES))
+NEW_CODES = tuple(8 if line % 2 == 0 else 7 for line in range(m.TILE_LINES))
+OFFSETS = range(-4, 4)
+
+
+def table_case(cached, write_local, rule):
+    cache = m.SizeCache(rule)
+    for local in cached:
+        cache.allocate(local, OLD_CODES)
+    return cache, m.CacheWrite(write_local, NEW_CODES)
+
+
+# Case, tiles cached before, local index written, local index looked up, and
+# the outcome of each rule at a meeting: None for a miss, else the codes
+TABLE_CASES = [
+    ("C2", [10], 266, 10, OLD_CODES, None),
+    ("C3", [8], 266, 8, OLD_CODES, None),
+    ("C4", [266], 10, 10, None, NEW_CODES),
+    ("C5", [10], 266, 10, OLD_CODES, None),
+    ("C6", [8], 266, 8, OLD_CODES, None),
+    ("C7 same tag", [8], 10, 8, OLD_CODES, OLD_CODES),
+    ("C7 other sector", [20], 266, 20, OLD_CODES, OLD_CODES),
+]
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+@pytest.mark.parametrize("offset", OFFSETS)
+@pytest.mark.parametrize("name,cached,write_local,look_local,frozen,eco", TABLE_CASES,
+                         ids=[case[0] for case in TABLE_CASES])
+def test_meeting_cases(name, cached, write_local, look_local, frozen, eco, offset, rule):
+    cache, write = table_case(cached, write_local, rule)
+    write.offset = offset
+    before = m.SizeCache()
+    for local in cached:
+        before.allocate(local, OLD_CODES)
+    after = m.SizeCache()
+    for local in cached:
+        after.allocate(local, OLD_CODES)
+    after.allocate(write_local, NEW_CODES)
+
+    if offset < -1:
+        wanted = after.lookup(look_local)
+    elif offset > 0:
+        wanted = before.lookup(look_local)
+    else:
+        codes = frozen if rule == "frozen" else eco
+        wanted = (codes is not None, codes)
+    assert cache.lookup_beside(look_local, write) == wanted
+
+    # The write lands in every case
+    assert cache.lookup(write_local) == (True, NEW_CODES)
+
+
+def test_meeting_outcomes_differ_only_at_the_meeting():
+    for name, cached, write_local, look_local, frozen, eco in TABLE_CASES:
+        for offset in OFFSETS:
+            results = []
+            for rule in m.TABLE_RULES:
+                cache, write = table_case(cached, write_local, rule)
+                write.offset = offset
+                results.append(cache.lookup_beside(look_local, write))
+            assert (results[0] != results[1]) == (offset in m.MEETING_OFFSETS and frozen != eco), name
+
+
+def test_own_compress_seen_in_both_rules():
+    # C1: the look-up waits for the compress to retire, so the allocation is
+    # taken two or more cycles before it
+    for rule in m.TABLE_RULES:
+        cache = m.SizeCache(rule)
+        cache.allocate(10, OLD_CODES)
+        assert cache.lookup_beside(10, m.CacheWrite(10, NEW_CODES, -2)) == (True, NEW_CODES)
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+def test_meeting_same_index_forwards_under_eco(rule):
+    cache = m.SizeCache(rule)
+    cache.allocate(10, OLD_CODES)
+    hit, codes = cache.lookup_beside(10, m.CacheWrite(10, NEW_CODES, 0))
+    assert hit
+    assert codes == (NEW_CODES if rule == "eco" else OLD_CODES)
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+def test_lookup_after_invalidate_misses(rule):
+    # C8: 60 is the last write before the invalidate, and no write can meet
+    # the look-up that follows it
+    cache = m.SizeCache(rule)
+    cache.allocate(8, OLD_CODES)
+    cache.allocate(10, OLD_CODES)
+    cache.invalidate()
+    assert cache.lookup(10) == (False, None)
+    engine = m.Engine(table_rule=rule)
+    engine.caches[0].allocate(10, OLD_CODES)
+    engine.reset_core()
+    assert engine.caches[0].lookup(10) == (False, None)
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+@pytest.mark.parametrize("bit", range(26))
+def test_compare_bit_sweep(rule, bit):
+    look_local = 10
+    write_local = look_local ^ (1 << bit)
+    assert write_local * m.SLICES < m.TILE_INDEX_LIMIT
+    for offset in m.MEETING_OFFSETS:
+        cache, write = table_case([look_local], write_local, rule)
+        write.offset = offset
+        retagged = bit >= 8
+        if rule == "eco" and retagged:
+            assert cache.lookup_beside(look_local, write) == (False, None)
+        else:
+            assert cache.lookup_beside(look_local, write) == (True, OLD_CODES)
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+@pytest.mark.parametrize("bit", range(3, 8))
+def test_other_sector_with_other_tag_keeps_entry(rule, bit):
+    # A write to another sector never retags the looked-up one, whatever its tag
+    look_local = 10
+    write_local = look_local ^ (1 << bit) ^ (1 << (bit + 8))
+    for offset in m.MEETING_OFFSETS:
+        cache, write = table_case([look_local], write_local, rule)
+        write.offset = offset
+        assert cache.lookup_beside(look_local, write) == (True, OLD_CODES)
+
+
+def test_unknown_rule_refused():
+    with pytest.raises(ValueError):
+        m.SizeCache("bypass")
+    with pytest.raises(ValueError):
+        m.Engine(table_rule="new")
+
+
+def test_frozen_rule_is_default():
+    assert m.SizeCache().rule == "frozen"
+    assert m.Engine().table_rule == "frozen"
+    assert all(cache.rule == "frozen" for cache in m.Engine().caches)
+
+
+def codes_tile(rng, codes):
+    return tile_of(m.line_for_code(rng, code) for code in codes)
+
+
+def engine_with_tiles(rule, tiles):
+    engine = m.Engine(table_rule=rule, table_base=0x40_0000_0000)
+    for source, (destination, data) in enumerate(tiles.items(), start=1):
+        fill(engine, 100 + source, data)
+        engine.submit(m.Descriptor(opcode=m.COMPRESS, tag=source, count=1, source=100 + source,
+                                   destination=destination))
+    return engine
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+@pytest.mark.parametrize("offset", OFFSETS)
+def test_engine_allocation_meets_cached_tile(rule, offset):
+    # C2 at the engine: the compress of 1596 retags the sector of 60
+    rng = random.Random(30)
+    near = codes_tile(rng, OLD_CODES)
+    far = codes_tile(rng, NEW_CODES)
+    engine = engine_with_tiles(rule, {60: near})
+    fill(engine, 200, far)
+    engine.compress(200, 1596, 0xFF, engine.table_base)
+    engine.caches[0] = m.SizeCache(rule)
+    engine.caches[0].allocate(10, OLD_CODES)
+    status, beats, defined = engine.expand(60, 300, engine.table_base,
+                                           meeting=m.CacheWrite(266, NEW_CODES, offset))
+    missed = offset < -1 or (offset in m.MEETING_OFFSETS and rule == "eco")
+    assert (status, defined) == (m.DONE, True)
+    assert engine.table_reads[0] == int(missed)
+    assert tile_at(engine, 300) == near
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+@pytest.mark.parametrize("offset", OFFSETS)
+def test_engine_fill_meets_second_expand(rule, offset):
+    # C4 at the engine: the first expand of 60 misses and its fill meets the
+    # look-up of a second expand of 60, while entry 10 holds 1596's codes
+    rng = random.Random(31)
+    near = codes_tile(rng, OLD_CODES)
+    far = codes_tile(rng, NEW_CODES)
+    engine = engine_with_tiles(rule, {60: near, 1596: far})
+    assert engine.caches[0].lookup(266) == (True, NEW_CODES)
+    engine.expand(60, 300, engine.table_base, hold_fill=True)
+    assert engine.held_fill == m.CacheWrite(10, OLD_CODES)
+    engine.held_fill.offset = offset
+    engine.expand(60, 301, engine.table_base, meeting=engine.held_fill)
+    seen = offset < -1 or (offset in m.MEETING_OFFSETS and rule == "eco")
+    assert engine.table_reads[0] == (1 if seen else 2)
+    assert tile_at(engine, 300) == near
+    assert tile_at(engine, 301) == near
+    assert engine.caches[0].lookup(10) == (True, OLD_CODES)
+
+
+@pytest.mark.parametrize("rule", m.TABLE_RULES)
+def test_errored_fill_meets_nothing(rule):
+    # A table read answered with an error leaves no fill, so the second expand
+    # misses at every point
+    rng = random.Random(32)
+    near = codes_tile(rng, OLD_CODES)
+    far = codes_tile(rng, NEW_CODES)
+    engine = engine_with_tiles(rule, {60: near, 1596: far})
+    entry = m.table_address(engine.table_base, 60)
+    engine.read_errors.add(entry // m.BEAT_BYTES * m.BEAT_BYTES)
+    status, beats, defined = engine.expand(60, 300, engine.table_base, hold_fill=True)
+    assert status == m.READ_ERROR
+    assert engine.held_fill is None
+    engine.read_errors.clear()
+    engine.expand(60, 301, engine.table_base)
+    assert engine.table_reads[0] == 2
+    assert tile_at(engine, 301) == near
