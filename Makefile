@@ -29,6 +29,7 @@ RTL_DIRS_ce_top   := rtl/common rtl/top
 RTL_FILES ?= $(foreach dir,$(RTL_DIRS_$(BLOCK)),$(sort $(wildcard $(dir)/*.sv)))
 SDC_DIR   ?= constraints/$(BLOCK)
 FLOW_SDC  := $(SDC_DIR)/flow.sdc
+LAYOUT_SDC := $(wildcard $(SDC_DIR)/layout.sdc)
 
 # Views of the hardened blocks that a level instantiates
 BLOCKS_ce_top := ce_slice
@@ -58,7 +59,7 @@ FINAL_STAGE_ce_slice := 6_eco
 FINAL_STAGE_ce_top   := 6_eco
 FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
 
-export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC
+export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC LAYOUT_SDC
 
 .PHONY: all synth floorplan place cts route final eco gds views equiv measure picture checks \
         ci-flow equiv-final clean-block FORCE
@@ -105,19 +106,19 @@ $(BLOCK_VIEWS):
 
 # Layout stages
 VIEW_SOURCE ?= $(FINAL_STAGE)
-STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
+STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
                           flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(PNR_HOOKS)
-STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/place.tcl flow/lib/scan.tcl $(PNR_HOOKS)
-STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(PNR_HOOKS)
-STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/route.tcl $(PNR_HOOKS)
-STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/final.tcl $(PNR_HOOKS)
-STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS)
-STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
                           flow/lib/views.tcl $(PNR_HOOKS)
 
 $(foreach stage,floorplan place cts route final eco views,\

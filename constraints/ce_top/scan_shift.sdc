@@ -143,18 +143,6 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
 # Ring tree to core tree, no hold check on a crossing
 set_false_path -hold -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
-# Ring reset into the slices, bounded at the slice pin
-#
-# A slice's timing view gives ring_rst_n a setup time of about -126 ps at SS
-# against clk, because the slice's own clock insertion is folded into it, and
-# a bound without clock latency must not take that credit. 430 ps at the pin
-# leaves one core period to the synchronizer inside the slice, about 180 ps
-# further on. A flat run of both levels times the whole path against the
-# period, so the bound stands only where the slices are views.
-if {[info commands flat_port_reference] eq ""} {
-  # Ring reset to the slices' core synchronizers, one core period in all
-  set_max_delay 430 -ignore_clock_latency -from [get_clocks scan_ring_clk] -through [get_pins u_slice*/ring_rst_n] -to [get_clocks scan_core_clk]
-}
 # Core tree to ring tree, one core period
 set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]
 # Core tree to ring tree, no hold check on a crossing

@@ -93,6 +93,13 @@ proc read_constraints {{sdc ""}} {
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
   set unmatched [regexp -all -line {STA-\d+\].*(not found|does nothing)} $messages]
+
+  # Constraints that only the layout flow adds
+  if {[info exists ::env(LAYOUT_SDC)] && $::env(LAYOUT_SDC) ne ""} {
+    with_output_to_variable messages { read_sdc $::env(LAYOUT_SDC) }
+    puts -nonewline $messages
+    incr unmatched [regexp -all -line {STA-\d+\].*(not found|does nothing)} $messages]
+  }
   record_check constraints_match $unmatched "names in $sdc that match nothing"
 
   # The constraints run in the global namespace and may reuse a setting's
