@@ -98,6 +98,7 @@ include tools/tools.mk
 include tools/sim.mk
 include ci.mk
 include signoff.mk
+include eco.mk
 
 # Views of a hardened block come from that block's own make
 $(BLOCK_VIEWS):
