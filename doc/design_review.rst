@@ -35,9 +35,8 @@ run or move a check to another one, change its row here too.
        trunk clock.
      - placed and routed timing at SS, top and flat, of every clock-gating
        check
-     - passed: the top's whole sign-off (signoff-top-3, slack 36 of 36
-       items) and flat timing of both levels in both modes at SS and FF
-       (flat-2, worst setup +4.8 ps)
+     - passed in clean-1: the top's whole sign-off and flat timing of
+       both levels in both modes at SS and FF
    * - R2
      - high
      - At idle a ``desc_ready`` frozen at 1 accepts a descriptor that no
@@ -49,7 +48,7 @@ run or move a check to another one, change its row here too.
      - ``+test=ring`` and ``+test=random`` from a fully idle engine, with the
        assertion that no handshake completes behind a closed gate in every
        run
-     - passed in bench-1, gates seen only through exact completion counts
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R3
      - high
      - Compress of tile T then expand of T in one slice, without a fence.
@@ -61,7 +60,7 @@ run or move a check to another one, change its row here too.
        response.
      - ``+test=ordering`` with delayed write responses, checked against the
        model
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R4
      - high
      - A ring reset alone clears ``TABLE_BASE`` under a running compress,
@@ -74,7 +73,7 @@ run or move a check to another one, change its row here too.
      - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``,
        in mid-traffic and in the first cycle after the reset, at the minimum
        length
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R5
      - high
      - The ring has no ready, so bytes sent in the two ring cycles after
@@ -85,7 +84,7 @@ run or move a check to another one, change its row here too.
        logic in reset.
      - ``+test=ring`` and ``+test=reset_ring``, with ring traffic during and
        right after each reset
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R6
      - high
      - An expand of uncached tiles needs a table read and then a data read
@@ -96,7 +95,7 @@ run or move a check to another one, change its row here too.
        latency.
      - ``+test=expand_miss`` after an invalidate at 100 cycles of memory
        latency, measuring throughput
-     - passed in bench-3, 518.9 GB/s
+     - passed in clean-1, 518.9 GB/s
    * - R7
      - high
      - After the other engine rewrites a table, an invalidate written over
@@ -107,7 +106,7 @@ run or move a check to another one, change its row here too.
        pending crossing.
      - ``+test=expand_miss``, changing a cached table behind the engine and
        expanding with and without the invalidate bit
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R8
      - high
      - An incompressible compress tile needs 64 data beats and one table
@@ -118,7 +117,7 @@ run or move a check to another one, change its row here too.
        512-bit port allows is stated in *Hessonite-CE interface*.
      - ``+test=workload`` on tiles of 63 beats or fewer against 518 GB/s,
        and ``+test=incompressible``, whose rate is printed and listed
-     - passed in bench-1, 511.5 GB/s
+     - passed in clean-1, 511.5 GB/s
    * - R9
      - high
      - Eight 8-byte lines in one read beat put line 7's first write beat at
@@ -129,7 +128,7 @@ run or move a check to another one, change its row here too.
        beat and for zero lines.
      - ``+test=latency`` with lines sharing one beat, and the latency
        assertion on every expanded line in every run
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R10
      - high
      - The slice SRAMs alone draw 1.2 W/mm2. A grid up to M9 fed at one point
@@ -139,10 +138,8 @@ run or move a check to another one, change its row here too.
        feeds M9 at bumps of at most 50 um pitch per rail over each pad's
        area.
      - signoff ir at both levels and the project's IR-sum script
-     - passed: the slice drops 0.48% (signoff-slice-4) and the top 1.39%
-       (VDD) and 1.49% (VSS) with the slices' current (signoff-top-3), after
-       the top's M7 straps went to 2.7 um per rail and its M8 and M9 straps
-       to 2 um; the IR-sum script reads 1.86% and 1.97%
+     - passed in clean-1: the slice drops 0.40% and the top 1.40% (VDD)
+       and 1.50% (VSS) with the slices' current, sums 1.79% and 1.91%
    * - R11
      - medium
      - A two-line buffer is refilled by line k+2 in the cycles in which
@@ -153,7 +150,7 @@ run or move a check to another one, change its row here too.
        fixed.
      - ``+test=random`` and ``+test=encodings`` at full rate, every line
        checked against the model
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - R12
      - medium
      - A compress tile followed by an expand tile in one slice holds read
@@ -164,7 +161,7 @@ run or move a check to another one, change its row here too.
        kind is stated.
      - ``+test=workload`` alternating compress and expand descriptors, with
        its rate printed
-     - passed in bench-3, 515.2 GB/s
+     - passed in clean-1, 517.4 GB/s
    * - R13
      - medium
      - With the ECO keyed on the entry alone, an expand of T = 60 that meets
@@ -185,7 +182,8 @@ run or move a check to another one, change its row here too.
        and *Hessonite-CE integration notes* states it for the chip team.
      - placed and routed timing at SS, top and flat, with the measured
        arrival entered in *Hessonite-CE integration notes*
-     - open: arrival not measured yet
+     - passed in clean-1: the arrival is measured at SS, TT and FF and
+       tabled in *Hessonite-CE integration notes*
    * - S2
      - high
      - An expand of T waits in the queue after its look-up, and a later
@@ -194,7 +192,7 @@ run or move a check to another one, change its row here too.
      - All 128 code bits are captured at the look-up together with the size
        sum and carried with the tile.
      - ``+test=expand_miss`` with T and T + 1536 queued back to back
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - S3
      - high
      - A ring reset alone in the middle of a register crossing can let the
@@ -206,7 +204,7 @@ run or move a check to another one, change its row here too.
        acknowledge's return to idle.
      - ``+test=reset_ring`` and ``+test=reset_both`` at the minimum length,
        with the reset started in each cycle of a crossing
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - S4
      - high
      - With three tiles in flight, 100 cycles of read latency and the wait
@@ -217,7 +215,7 @@ run or move a check to another one, change its row here too.
        100 cycles is stated.
      - ``+test=workload`` at 100 cycles of read latency and 100 cycles of
        write-response latency
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - S5
      - high
      - An expand whose destination range overlaps its source range writes
@@ -229,7 +227,7 @@ run or move a check to another one, change its row here too.
        allowed.
      - ``+test=errors``, with every rejection case and an unchanged memory
        afterwards
-     - passed in bench-1
+     - passed in clean-1, whose sign-off bench ran it at both levels
    * - E1
      - high
      - Table-read beats return back to back, so fills are offered in D - 2,
@@ -265,7 +263,8 @@ run or move a check to another one, change its row here too.
        name under ``except`` with its reason, no register is resized (their
        nets are buffered instead), and no cell may move except named ones.
      - ``signoff run --only frozen`` on the ECO'd slice DEF
-     - planned
+     - passed in eco-1, in a partial sign-off run on the
+       ECO'd slice (frozen, equiv, slack)
    * - E4
      - medium
      - The directed test exercised 4 of the 26 compare bits, so a compare of
@@ -320,7 +319,8 @@ run or move a check to another one, change its row here too.
        the compare to the selects and 352.2 ps on the hit path, all still
        positive.
      - timing of the ECO'd slice at SS in its sign-off
-     - planned
+     - passed in eco-1, +15.3 ps at SS in a partial sign-off
+       run on the ECO'd slice
    * - E10
      - low
      - *Hessonite-CE plan*, section Size-table cache, still stated the frozen

@@ -105,35 +105,36 @@ The SDC of the top carries it as the boundary latency of the AXI ports.
      - TT (ps)
      - FF (ps)
    * - 0
-     - 709.2
-     - 550.9
-     - 459.3
+     - 743.0
+     - 576.3
+     - 479.9
    * - 1
-     - 708.2
-     - 551.9
-     - 461.2
+     - 740.2
+     - 573.6
+     - 477.2
    * - 2
-     - 700.5
-     - 546.2
-     - 456.6
+     - 739.4
+     - 573.3
+     - 477.2
    * - 3
-     - 703.0
-     - 547.0
-     - 456.3
+     - 739.0
+     - 572.7
+     - 476.6
    * - 4
-     - 703.6
-     - 551.4
-     - 462.8
+     - 740.3
+     - 574.7
+     - 478.9
    * - 5
-     - 711.6
-     - 559.1
-     - 470.2
+     - 746.2
+     - 580.5
+     - 484.6
 
 The figures are the midpoint of early and late arrival in functional mode,
 measured by ``scripts/boundary_clock.tcl`` on the routed top with its slices
-(run flat-2). The top's own registers average 703.7, 549.6 and 461.1 ps at
-SS, TT and FF. The slices' means lie within 11 ps of each other at SS, and
-the registers of one slice's AXI port spread over about 30 ps.
+and sign-off's parasitics (run clean-1). The top's own registers average
+732.2, 568.0 and 474.0 ps at SS, TT and FF. The slices' means lie within
+7.2 ps of each other at SS, and the registers of one slice's AXI port spread
+over about 26 ps.
 
 Port budgets
 ------------

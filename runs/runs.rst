@@ -171,6 +171,69 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `slice-3 <slice-3.rst>`_
+     - ce_slice
+     - ECO stage, hard keep-outs
+     - +20.5 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 12,187 um2 of cells
+   * - `top-4 <top-4.rst>`_
+     - ce_top
+     - ECO stage on the slice of slice-3
+     - +8.9 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 4,952 um2 of own cells
+   * - `margins-1 <margins-1.rst>`_
+     - ce_top and flat
+     - reading of signoff-top-3 and flat-2
+     - +1.5 ps
+     - 0
+     - +5.6 ps
+     - 
+     - 
+     - 
+   * - `equiv-top-1 <equiv-top-1.rst>`_
+     - ce_top
+     - equivalence, 1_synth and 6_eco
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `eco-bench-1 <eco-bench-1.rst>`_
+     - ce_slice, RTL
+     - simulation of the ECO patches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `clean-1 <clean-1.rst>`_
+     - both
+     - make signoff from a clean checkout, PASS
+     - +9.7 ps (top), +17.8 ps (slice)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 12,187 and 4,952 um2 of cells
+   * - `eco-1 <eco-1.rst>`_
+     - ce_slice, ce_top
+     - ECO stage 7_bypass
+     - +15.3 ps (sign-off)
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 238 cells added
 
 Open items
 ----------
