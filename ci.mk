@@ -4,10 +4,10 @@ CI_OUT  := build/ci
 SIGNOFF ?= signoff
 STA     ?= openroad
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan ci-sim
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-floorplan ci-sim ci-eco
 
 # The README's test command
-ci: ci-model unit-benches ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-sim
+ci: ci-model unit-benches ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-sim ci-eco
 	@echo "ci: every step passed"
 
 # Reference model
@@ -65,3 +65,21 @@ ci-sim:
 	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_slice SCAN_DIR=$(CI_OUT)/scan/ce_slice
 	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_top SCAN_DIR=$(CI_OUT)/scan/ce_top
 	@$(MAKE) --no-print-directory reset-x XRESET_DIR=$(CI_OUT)/xreset
+
+# Size-table bypass ECO: the patched bench at both levels, the ECO stage of
+# both levels on the frozen layouts that ci-flow built, the top's layout left
+# unchanged, and the equivalence of the ECO'd slice
+ci-eco:
+	@$(MAKE) --no-print-directory eco-sources
+	@mkdir -p $(CI_OUT)
+	@for level in ce_slice_eco ce_top_eco; do \
+	  echo "ci-eco: $$level design, bench"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j 4 --only design,bench --out $(CI_OUT)/$$level-bench \
+	    > $(CI_OUT)/$$level-bench.log 2>&1 || { tail -40 $(CI_OUT)/$$level-bench.log; exit 1; }; \
+	  tail -3 $(CI_OUT)/$$level-bench.log; \
+	done
+	@$(MAKE) --no-print-directory eco-all
+	@$(MAKE) --no-print-directory eco-top-unchanged
+	@$(MAKE) --no-print-directory BLOCK=ce_slice checks BUILD=$(ECO_SLICE) CHECK_STAGES=$(ECO_STAGE)
+	@$(MAKE) --no-print-directory BLOCK=ce_top checks BUILD=$(ECO_TOP) CHECK_STAGES=$(ECO_STAGE)
+	@echo "ci-eco: pass"

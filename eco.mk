@@ -98,3 +98,26 @@ $(BUILD)/$(ECO_STAGE).gds: $(BUILD)/$(ECO_STAGE).odb scripts/gds_merge.py $(filt
 	@grep '^gds:' $(BUILD)/logs/$(ECO_STAGE)_gds.log
 	@cat $(BUILD)/logs/$(ECO_STAGE)_gds.time
 endif
+
+# The top's layout after its ECO stage, against the frozen one
+#
+# The top needed no repair with the ECO'd slice views, so its DEF and netlist
+# must equal the frozen ones byte for byte. Sign-off's frozen check refuses a
+# start that equals the final layout, so this comparison stands in for it and
+# for the top's ECO goals, as signoff/pending says.
+ECO_TOP_START ?= build/ce_top/$(FINAL_STAGE_ce_top)
+
+.PHONY: eco-top-unchanged
+eco-top-unchanged:
+	@for ext in def v; do \
+	  test -s $(ECO_TOP_START).$$ext || { echo "eco-top-unchanged: $(ECO_TOP_START).$$ext is missing"; exit 1; }; \
+	  test -s $(ECO_TOP)/$(ECO_STAGE).$$ext || { echo "eco-top-unchanged: $(ECO_TOP)/$(ECO_STAGE).$$ext is missing"; exit 1; }; \
+	  if cmp -s $(ECO_TOP_START).$$ext $(ECO_TOP)/$(ECO_STAGE).$$ext; then \
+	    echo "eco-top-unchanged: $(ECO_TOP)/$(ECO_STAGE).$$ext equals $(ECO_TOP_START).$$ext"; \
+	  else \
+	    echo "eco-top-unchanged: $(ECO_TOP)/$(ECO_STAGE).$$ext differs from $(ECO_TOP_START).$$ext"; exit 1; \
+	  fi; \
+	done
+	@grep -E '^(cells|nets)_' $(ECO_TOP)/reports/$(ECO_STAGE).summary | tr '\n' ' ' | sed 's/^/eco-top-unchanged: stage figures: /; s/ $$/\n/'
+	@! grep -E '^(cells|nets)_[a-z]+ [1-9]' $(ECO_TOP)/reports/$(ECO_STAGE).summary \
+	  || { echo "eco-top-unchanged: the stage reports a change"; exit 1; }

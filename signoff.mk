@@ -5,27 +5,50 @@ SIGNOFF_FLAGS   ?= --record
 TIMER           ?= sta
 MEASURE_THREADS ?= 4
 SIGNOFF_DIR     := build/signoff
-MEASURE_DIR     := build/measure
 SIGNOFF_MODES   := func scan_shift
 FLAT_CORNERS    := SS FF
 CLOCK_CORNERS   := SS TT FF
 
-# Last layout of each level, as the flow names it
-SLICE_LAYOUT = build/ce_slice/$(or $(FINAL_STAGE_ce_slice),6_final)
-TOP_LAYOUT   = build/ce_top/$(or $(FINAL_STAGE_ce_top),6_final)
+# Design that the measurements judge: the frozen release, or the ECO'd one
+# with the size-table bypass
+SIGNOFF_DESIGN ?= frozen
+ifeq ($(SIGNOFF_DESIGN),eco)
+SLICE_LAYOUT  = $(ECO_SLICE)/$(ECO_STAGE)
+TOP_LAYOUT    = $(ECO_TOP)/$(ECO_STAGE)
+SLICE_CONFIG := ce_slice_eco
+TOP_CONFIG   := ce_top_eco
+MEASURE_DIR  := build/measure_eco
+SLICE_LEF     = $(ECO_SLICE_LEF)
+DESIGN_XRESET_DIR := build/xreset_eco
+XRESET_FLAGS  = XRESET_TB_DIR=$(ECO_SOURCE)/tb/xreset XRESET_SLICE_BUILD=$(ECO_SLICE)
+else
+SLICE_LAYOUT  = build/ce_slice/$(or $(FINAL_STAGE_ce_slice),6_final)
+TOP_LAYOUT    = build/ce_top/$(or $(FINAL_STAGE_ce_top),6_final)
+SLICE_CONFIG := ce_slice
+TOP_CONFIG   := ce_top
+MEASURE_DIR  := build/measure
+SLICE_LEF    := build/ce_slice/views/ce_slice.lef
+DESIGN_XRESET_DIR := build/xreset
+XRESET_FLAGS :=
+endif
+
 # The measurements read the parasitics of each level's sign-off run, so that
 # they and sign-off choose the port-budget reference on the same wires. The
 # kit has one set of extraction rules, so the slow corner's file serves all.
-TOP_SPEF     = $(SIGNOFF_DIR)/ce_top/parasitics/SS.spef
-SLICE_SPEF   = $(SIGNOFF_DIR)/ce_slice/parasitics/SS.spef
+TOP_SPEF     = $(SIGNOFF_DIR)/$(TOP_CONFIG)/parasitics/SS.spef
+SLICE_SPEF   = $(SIGNOFF_DIR)/$(SLICE_CONFIG)/parasitics/SS.spef
 LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_SPEF) \
                 SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_SPEF)
 
-# Steps of a sign-off run, in order
-SIGNOFF_STEPS := signoff-build signoff-ce_slice signoff-ce_top flat-timing boundary-clock ir-sum idle-power \
-                 slvt-share utilization scan-shift-ce_slice scan-shift-ce_top reset-x
+# Steps of a sign-off run, in order: the builds, the sign-off command at
+# each level of the frozen and the ECO'd design, then the measurements of
+# each design
+SIGNOFF_STEPS := signoff-build signoff-ce_slice signoff-ce_top signoff-ce_slice_eco signoff-ce_top_eco
+MEASURE_STEPS := flat-timing boundary-clock ir-sum idle-power slvt-share utilization \
+                 scan-shift-ce_slice scan-shift-ce_top reset-x-design
+SIGNOFF_DESIGNS := frozen eco
 
-.PHONY: signoff bump-sources $(SIGNOFF_STEPS)
+.PHONY: signoff measure-design bump-sources $(SIGNOFF_STEPS) $(MEASURE_STEPS)
 
 # Every step runs even after an earlier one fails, and the run fails at the
 # end if any did, so that one pass lists all the open items.
@@ -35,61 +58,94 @@ signoff:
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	for design in $(SIGNOFF_DESIGNS); do for step in $(MEASURE_STEPS); do \
+	  echo "signoff: $$step of the $$design design"; \
+	  $(MAKE) --no-print-directory SIGNOFF_DESIGN=$$design $$step || failed="$$failed $$design:$$step"; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# The measurements alone, of the design that SIGNOFF_DESIGN names
+measure-design:
+	@failed=""; \
+	for step in $(MEASURE_STEPS); do \
+	  echo "measure-design: $$step of the $(SIGNOFF_DESIGN) design"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure-design: FAILED:$$failed"; exit 1; fi; \
+	echo "measure-design: every step passed"
+
 # Both levels from the sources to GDS and views, through the ECO stage where
-# a level's last layout is its ECO, and the equivalence of each last netlist
+# a level's last layout is its ECO, then the size-table bypass ECO of both
+# levels, and the equivalence of each last netlist
 signoff-build:
 	@$(MAKE) --no-print-directory BLOCK=ce_slice gds views
 	@$(MAKE) --no-print-directory BLOCK=ce_top gds views
 	@$(MAKE) --no-print-directory equiv-final
+	@$(MAKE) --no-print-directory eco-all
+	@$(MAKE) --no-print-directory eco-top-unchanged
 
 # The sign-off command, whole, at each level, the slice first because the
 # top's check of its hardened blocks reads the slice's run. Each run writes
 # its main figures to runs/signoff.csv, which its record check then compares.
-signoff-ce_slice signoff-ce_top: signoff-%:
+signoff-ce_slice signoff-ce_top signoff-ce_slice_eco signoff-ce_top_eco: signoff-%:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $* into $(SIGNOFF_DIR)/$*, log $(SIGNOFF_DIR)/$*.log"
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(SIGNOFF_DIR)/$*.log; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
 
-# Flat timing across both levels, one session for each mode and corner.
-# Four passes over the launching regions keep a session near 6.5 GB, where
-# one pass takes about 11 GB.
-FLAT_PASSES ?= 4
+# Flat timing across both levels, one session for each mode and corner, the
+# four side by side. Four passes over the launching regions keep a session
+# near 6.5 GB, where one pass takes about 11 GB.
+FLAT_PASSES  ?= 4
+FLAT_THREADS ?= 3
 flat-timing:
 	@mkdir -p $(MEASURE_DIR)/flat_timing
+	@for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
+	  echo "flat-timing: $(SIGNOFF_DESIGN) $$mode at $$corner, log $$log"; \
+	  { MODE=$$mode CORNER=$$corner PASSES=$(FLAT_PASSES) REPORT_DIR=$(MEASURE_DIR)/flat_timing $(LAYOUTS) \
+	    $(TIMER) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    echo $$? > $$log.status; } & \
+	done; done; wait
 	@status=0; \
 	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
-	  echo "flat-timing: $$mode at $$corner, log $$log"; \
-	  MODE=$$mode CORNER=$$corner PASSES=$(FLAT_PASSES) REPORT_DIR=$(MEASURE_DIR)/flat_timing $(LAYOUTS) \
-	    $(TIMER) -threads $(MEASURE_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep '^flat_timing:' $$log | grep -v parasitics; \
+	  test "$$(cat $$log.status)" = 0 || { echo "flat-timing: $$mode at $$corner failed, see $$log"; status=1; }; \
 	done; done; \
 	exit $$status
 
-# Clock arrival at the port registers on both sides of the slice boundary
+# Clock arrival at the port registers on both sides of the slice boundary,
+# the three corners of a mode side by side
+BOUNDARY_THREADS ?= 4
 boundary-clock:
 	@mkdir -p $(MEASURE_DIR)/boundary_clock
 	@status=0; \
-	for mode in $(SIGNOFF_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  log=$(MEASURE_DIR)/boundary_clock/$${mode}_$$corner.log; \
-	  echo "boundary-clock: $$mode at $$corner, log $$log"; \
-	  MODE=$$mode CORNER=$$corner REPORT_DIR=$(MEASURE_DIR)/boundary_clock $(LAYOUTS) \
-	    $(TIMER) -threads $(MEASURE_THREADS) -no_splash -exit scripts/boundary_clock.tcl > $$log 2>&1 || status=1; \
-	  grep '^boundary_clock:' $$log; \
-	done; done; \
+	for mode in $(SIGNOFF_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(MEASURE_DIR)/boundary_clock/$${mode}_$$corner.log; \
+	    echo "boundary-clock: $(SIGNOFF_DESIGN) $$mode at $$corner, log $$log"; \
+	    { MODE=$$mode CORNER=$$corner REPORT_DIR=$(MEASURE_DIR)/boundary_clock $(LAYOUTS) \
+	      $(TIMER) -threads $(BOUNDARY_THREADS) -no_splash -exit scripts/boundary_clock.tcl > $$log 2>&1; \
+	      echo $$? > $$log.status; } & \
+	  done; wait; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(MEASURE_DIR)/boundary_clock/$${mode}_$$corner.log; \
+	    grep '^boundary_clock:' $$log; \
+	    test "$$(cat $$log.status)" = 0 || { echo "boundary-clock: $$mode at $$corner failed, see $$log"; status=1; }; \
+	  done; \
+	done; \
 	exit $$status
 
 # Static IR drop of the two levels added per rail
 ir-sum:
-	@python3 scripts/ir_sum.py --slice $(SIGNOFF_DIR)/ce_slice/report.json --top $(SIGNOFF_DIR)/ce_top/report.json
+	@python3 scripts/ir_sum.py --slice $(SIGNOFF_DIR)/$(SLICE_CONFIG)/report.json --top $(SIGNOFF_DIR)/$(TOP_CONFIG)/report.json
 
 # Idle against full-load standard-cell power, from a simulation of the workload
 idle-power:
 	@python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
+	  --design designs/$(TOP_CONFIG).json --config signoff/$(TOP_CONFIG).toml \
 	  --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_SPEF) \
 	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_SPEF)
 
@@ -97,18 +153,27 @@ idle-power:
 slvt-share:
 	@status=0; \
 	python3 scripts/slvt_share.py $(SLICE_LAYOUT).def --max 0.25 || status=1; \
-	python3 scripts/slvt_share.py $(TOP_LAYOUT).def --max 0.25 --lef build/ce_slice/views/ce_slice.lef || status=1; \
+	python3 scripts/slvt_share.py $(TOP_LAYOUT).def --max 0.25 --lef $(SLICE_LEF) || status=1; \
 	exit $$status
 
 utilization:
 	@status=0; \
 	python3 scripts/utilization.py $(SLICE_LAYOUT).def --target 56 || status=1; \
-	python3 scripts/utilization.py $(TOP_LAYOUT).def --lef build/ce_slice/views/ce_slice.lef || status=1; \
+	python3 scripts/utilization.py $(TOP_LAYOUT).def --lef $(SLICE_LEF) || status=1; \
 	exit $$status
 
 # Scan shift through every chain of each level's last layout
-scan-shift-ce_slice scan-shift-ce_top: scan-shift-%:
-	@$(MAKE) --no-print-directory scan-shift BLOCK=$* SCAN_DIR=$(MEASURE_DIR)/scan/$*
+scan-shift-ce_slice:
+	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_slice SCAN_DIR=$(MEASURE_DIR)/scan/ce_slice \
+	  SCAN_NETLIST=$(SLICE_LAYOUT).v SCAN_SLICE_NETLIST=$(SLICE_LAYOUT).v
+
+scan-shift-ce_top:
+	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_top SCAN_DIR=$(MEASURE_DIR)/scan/ce_top \
+	  SCAN_NETLIST=$(TOP_LAYOUT).v SCAN_SLICE_NETLIST=$(SLICE_LAYOUT).v
+
+# Four-state reset check of the design's RTL and synthesized netlists
+reset-x-design:
+	@$(MAKE) --no-print-directory reset-x XRESET_DIR=$(DESIGN_XRESET_DIR) $(XRESET_FLAGS)
 
 # Supply points of the top's sign-off, copied from its floorplan's bump plan
 bump-sources:

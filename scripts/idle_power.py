@@ -246,13 +246,15 @@ def main():
     parser.add_argument("--slice-netlist", default="build/ce_slice/6_final.v")
     parser.add_argument("--slice-spef", default="build/ce_slice/6_final.spef")
     parser.add_argument("--out", default="build/measure/idle_power", help="folder for the simulation and reports")
+    parser.add_argument("--design", default="designs/ce_top.json", help="design file with the RTL and the bench")
+    parser.add_argument("--config", default="signoff/ce_top.toml", help="sign-off configuration with the macro models")
     parser.add_argument("--corner", default="TT", help="corner of the power analysis")
     parser.add_argument("--limit", type=float, default=0.15, help="largest idle share of full-load power")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timer", default="sta", help="OpenSTA command for the power analysis")
     args = parser.parse_args()
 
-    for path in (args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef):
+    for path in (args.top_netlist, args.top_spef, args.slice_netlist, args.slice_spef, args.design, args.config):
         if not os.path.exists(path):
             fail(f"{path} is missing")
     os.makedirs(args.out, exist_ok=True)
@@ -275,9 +277,9 @@ def main():
          "-o", os.path.join(out, "cells.v")], os.path.join(out, "cell_models.log"))
 
     # Bench of the RTL with the window harness
-    with open("designs/ce_top.json") as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
-    with open("signoff/ce_top.toml") as handle:
+    with open(args.config) as handle:
         models = re.findall(r'^model\s*=\s*\["([^"]+)"\]', handle.read(), re.M)
     sources = [os.path.join(out, "cells.v"), *design["files"], *models, *design["bench"]["files"], "tb/power/power_tb.sv"]
     # Trace arrays of up to 63 entries only. The larger ones are the SRAM models'
