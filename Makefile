@@ -99,6 +99,7 @@ include tools/sim.mk
 include ci.mk
 include signoff.mk
 include eco.mk
+include handoff.mk
 
 # Views of a hardened block come from that block's own make
 $(BLOCK_VIEWS):

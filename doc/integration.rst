@@ -12,45 +12,253 @@ and formats are specified in *Hessonite-CE interface*, and the design in
 Hand-off views
 --------------
 
-.. list-table::
+You receive two releases of the engine. The frozen release is the design of
+the first sign-off, and the ECO'd release is the same design with the
+size-table bypass ECO (*Hessonite-CE ECO plan*). ``make handoff`` collects
+each release into a folder of its own, ``build/handoff/frozen`` and
+``build/handoff/eco``, with the same file names in both.
+
+.. list-table:: Files of one release
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Contents
+     - Taken from (frozen, ECO'd)
+   * - ``ce_top.gds``
+     - 
+     - the top with the six slices merged under their instances, pins on
+       their drawn layers. The SRAMs stand as their LEF abstracts.
+     - ``build/ce_top/6_eco.gds``, ``build/ce_top_eco/7_bypass.gds``
+   * - ``ce_slice.gds``
+     - 
+     - the slice alone, as it is merged into the top
+     - ``build/ce_slice/6_eco.gds``, ``build/ce_slice_eco/7_bypass.gds``
+   * - ``ce_top.lef``, ``ce_slice.lef``
+     - 
+     - outline, pins and obstructions of each level
+     - ``views/`` of each level's build folder
+   * - ``ce_top_SS.lib``, ``ce_top_TT.lib``, ``ce_top_FF.lib``, and the
+       same for ``ce_slice``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - interface timing of each level from its routed database, written in
+       a session that reads that corner's libraries alone
+     - ``views/`` of each level's build folder
+   * - ``ce_top.v``, ``ce_slice.v``
+     - 
+     - Verilog of each level after its last layout stage, the top with the
+       slices as instances, fill and tap cells included
+     - the ``.v`` beside each GDS
+   * - ``ce_top_SS.spef``, ``ce_top_TT.spef``, ``ce_top_FF.spef``, and the
+       same for ``ce_slice``
+     - SS, TT, FF
+     - sign-off's extraction of each level, the top's without the slices'
+       inside. The kit has one set of extraction rules, so the three files
+       of a level carry the same parasitics.
+     - ``build/signoff/CONFIG/parasitics/``, CONFIG being ``ce_top``,
+       ``ce_slice``, ``ce_top_eco`` or ``ce_slice_eco``
+   * - ``ce_top_func.sdc``, ``ce_top_scan_shift.sdc``, and the same for
+       ``ce_slice``
+     - ``func``, ``scan_shift``
+     - the constraints that each level was signed off with, with the shared
+       file that a mode sources written in place
+     - ``constraints/LEVEL/MODE.sdc``
+   * - ``ce_slice_budgets.sdc``
+     - ``func``
+     - the slice's clocks, its port delays and their reference registers,
+       below
+     - ``constraints/ce_slice/func.sdc`` by ``scripts/handoff_budgets.tcl``
+   * - ``ce_top_flat_timing.rpt``
+     - ``func`` and ``scan_shift`` at SS and FF
+     - figures of the flat timing of the top with its six slices, and the 20
+       worst setup and hold paths of each mode and corner with their slack
+     - ``build/measure/flat_timing``, ``build/measure_eco/flat_timing``
+   * - ``manifest.txt``
+     - 
+     - one line for each file above: name, size in bytes, SHA-256 and the
+       file or files that it was taken from
+     - 
+
+For flat timing you read each level's netlist and its SPEF, the slices' with
+the path of their instance. The Liberty views are written from the
+constraints without their driving cells, so the slow clock-to-output of the
+driving cell is not counted into every arc. The mode SDCs and the budgets
+count port delays from a register at the mean clock arrival, which
+``at_mean_arrival`` of the sign-off installation (``/opt/signoff/sdc.tcl``)
+picks in each mode and corner from the layout and its parasitics. You need
+that file to read them.
+
+``make handoff`` first makes the views of both tops (``make BLOCK=ce_top
+views`` and the ECO's make line of ``eco.mk`` with ``views``). The slices'
+views come with their layouts. Run it at the thread count that built the
+layouts, which is the default, because every stage's stamp includes it and
+another count would rebuild each level from its floorplan. The goal fails, and
+removes the release's earlier hand-off, when a view or its source is
+missing or empty, or when a source no longer matches its layout:
+
+* a GDS or netlist is older than the database of its stage, or the top's GDS
+  is older than the slice's,
+* the views stamp of a level holds another database than the present one,
+  or a view is older than that stamp,
+* a Liberty file's session log reads another corner's libraries, or the
+  file's library name, voltage or temperature is not that of its corner,
+* sign-off's ``report.json`` is missing, which means that the run has not
+  finished, or records another DEF than the present one,
+* a mode SDC differs from the one that sign-off read, or a shared file that
+  it sources differs from the one that the last layout stage read,
+* the flat-timing log names other netlists, or its summary is older than the
+  netlists or sign-off's SPEF of either level.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is closed against these budgets in ``func``. Each delay counts from
+the slice's register whose clock arrival lies nearest the mean arrival of
+its clock over the slice's registers (the reference). In ``scan_shift`` the
+scan ports take 5,200 ps and -20 ps in, and 5,200 ps and 0 ps out, on the
+shift clocks, and the other ports keep these figures.
+
+.. list-table:: Budgets at the ports of ``ce_slice`` in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+     - Reference
+   * - ``axi_rdata*``
+     - ``clk``
+     - 380, 0
+     - 
+     - mean arrival of ``clk``
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid*``,
+       ``axi_bresp*``, ``axi_arready``, ``axi_rvalid``, ``axi_rid*``,
+       ``axi_rresp*``, ``axi_rlast``
+     - ``clk``
+     - 380, -50
+     - 
+     - mean arrival of ``clk``
+   * - AXI outputs (``axi_*``)
+     - ``clk``
+     - 
+     - 340, 0
+     - mean arrival of ``clk``
+   * - ``tcmd_valid``, ``tcmd_data*``, ``tdone_ready``, ``rst_n``
+     - ``clk``
+     - 150, 0
+     - 
+     - mean arrival of ``clk``
+   * - ``tcmd_ready``, ``tdone_data*``
+     - ``clk``
+     - 
+     - 250, 0
+     - mean arrival of ``clk``
+   * - ``tdone_valid``, ``slice_busy``
+     - ``clk``
+     - 
+     - 400, 0
+     - mean arrival of ``clk``
+   * - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to
+       ``scan_out[14]``
+     - ``clk``
+     - 400, -20
+     - 400, 0
+     - mean arrival of ``clk``
+   * - ``scan_en``
+     - ``clk``
+     - 300, 0
+     - 
+     - mean arrival of ``clk``
+   * - ``ring_in_valid``, ``ring_in_data*``
+     - ``ring_clk``
+     - 2,600, -20
+     - 
+     - mean arrival of ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data*``
+     - ``ring_clk``
+     - 
+     - 2,600, 0
+     - mean arrival of ``ring_clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 2,600, -20
+     - 2,600, 0
+     - mean arrival of ``ring_clk``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 300, 0
+     - 
+     - mean arrival of ``ring_clk``
+   * - ``ring_wake``
+     - ``clk``
+     - 
+     - 540, 0
+     - the ``clk`` edge, without clock latency
+
+Size-table bypass ECO
+---------------------
+
+The ECO changes the slice's internal logic beside the two size-table banks.
+It adds 238 cells and removes one (``u_size_table._05040_``), resizes and
+moves none, and changes no pin, port or outline (run eco-1). It is made
+once in ``ce_slice``, so all six instances take it. The top's layout is
+unchanged, because the ECO'd slice views needed no repair at the top.
+
+The table gives what the ECO changes in each view. It was found by comparing
+the built files of the two releases byte for byte with ``cmp``, and where
+they differ, by the comparison named.
+
+.. list-table:: Views of the ECO'd release against the frozen release
    :header-rows: 1
 
    * - View
-     - Levels
-     - Corners or modes
-     - Contents
-   * - GDS
-     - top with the six slices merged, and the slice alone
+     - Change
+     - How it was compared
+   * - slice GDS
+     - changed (129,680,186 against 128,550,314 bytes)
+     - ``cmp``
+   * - slice LEF
+     - byte-identical
+     - ``cmp``, which the ECO stage of the top also requires
+   * - slice Liberty, SS, TT and FF
+     - changed in arc values only, with the same pins
+     - ``cmp``, and the pin names of both files
+   * - slice netlist
+     - 238 cells added, ``u_size_table._05040_`` removed, no cell
+       resized
+     - instance names and cells of both netlists, fill and tap cells left
+       out
+   * - slice SPEF
+     - changed, with the nets of the new cells
+     - ``cmp`` of the flow's extraction (``6_eco.spef`` against
+       ``7_bypass.spef``)
+   * - top GDS
+     - changed, because it merges the ECO'd slice under all six instances
+     - ``cmp``. The top's DEF is byte-identical, so the top's own shapes
+       are unchanged.
+   * - top LEF
+     - byte-identical
+     - ``cmp``
+   * - top Liberty, SS, TT and FF
+     - byte-identical
+     - ``cmp``
+   * - top netlist
+     - byte-identical
+     - ``cmp``
+   * - top SPEF
+     - same parasitics, but the name map numbers the nets in another order
+     - total capacitance of each of the 46,784 nets in the flow's
+       extraction
+   * - SDC of both levels, slice budgets
+     - unchanged
+     - both releases take the same constraint files
+   * - flat timing report
+     - measured again on the ECO'd layouts
      - 
-     - final layout, pins on their drawn layers
-   * - LEF
-     - top, slice
-     - 
-     - outline, pins and obstructions of each level
-   * - Liberty
-     - top, slice
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-     - interface timing of each level from its routed database, one file per
-       corner
-   * - netlist
-     - top, slice
-     - 
-     - Verilog of each level after routing, the top with the slices as
-       instances
-   * - SPEF
-     - top, slice
-     - one file per corner
-     - extracted parasitics of each level, the top's without the slices'
-       inside
-   * - SDC
-     - top, slice
-     - ``func`` and ``scan_shift``
-     - the constraints that each level was closed with
 
-Liberty views are written from an SDC that has no driving cell on the clock
-ports, so the slow clock-to-output of the driving cell is not counted into
-every arc. For flat timing you read each level's netlist and its SPEF, the
-slices' with the path of their instance.
+Sign-off's extraction of the ECO'd levels had not finished when these files
+were compared. Its SPEF files differ from the frozen ones at least in their
+date line, so compare them net by net as for the top.
 
 AXI pin order
 -------------
@@ -135,6 +343,19 @@ and sign-off's parasitics (run clean-1). The top's own registers average
 732.2, 568.0 and 474.0 ps at SS, TT and FF. The slices' means lie within
 7.2 ps of each other at SS, and the registers of one slice's AXI port spread
 over about 26 ps.
+
+Clock arrival at the AXI ports of the ECO'd design
+--------------------------------------------------
+
+The ECO adds no register and no clock-tree cell, and the top's layout is
+unchanged, so the AXI port registers keep their clock tree. Their arrival
+in the ECO'd design is measured again by the same script on the ECO'd
+layouts, into ``build/measure_eco/boundary_clock``. You print the table of
+those figures, in the form of the table above, with:
+
+.. code-block:: text
+
+   python3 scripts/handoff_clock_table.py build/measure_eco/boundary_clock --design "ECO'd design" --run RUN
 
 Port budgets
 ------------
