@@ -99,6 +99,7 @@ include tools/sim.mk
 include ci.mk
 include signoff.mk
 include eco.mk
+include tools/eco_sim.mk
 include handoff.mk
 
 # Views of a hardened block come from that block's own make

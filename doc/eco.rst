@@ -777,12 +777,17 @@ top of ``eco/size_table_bypass.patch``.
      - the same-tile hold ends at the compress's done report
      - ``+test=ordering``
    * - ``invalidate_alone``
-     - the invalidate is passed without waiting for earlier commands and
-       writes
+     - the invalidate waits for table reads and the fill pipeline only, not
+       for earlier commands or cache writes
      - ``+test=table_bypass``, the C8 set-up
    * - ``write_waits_once``
      - every look-up is issued twice, in consecutive cycles
      - ``+test=encodings``
+
+An invalidate passed with no wait at all does not trip ``invalidate_alone``,
+because it leaves before the fill exists, so no write is offered or pending in
+its cycle. Only the C8 check at the ports fails on that copy, so the broken
+copy keeps the wait for table reads and the fill pipeline (run eco-bench-2).
 
 Look-ups two cycles apart do not trip ``write_waits_once``, because the write
 that the first one holds performs in the cycle between them. Only look-ups in
