@@ -66,7 +66,8 @@ ci-sim:
 	@$(MAKE) --no-print-directory scan-shift BLOCK=ce_top SCAN_DIR=$(CI_OUT)/scan/ce_top
 	@$(MAKE) --no-print-directory reset-x XRESET_DIR=$(CI_OUT)/xreset
 
-# Size-table bypass ECO: the patched bench at both levels, the ECO stage of
+# Size-table bypass ECO: the patched bench at both levels, the directed
+# test's rule sweep, assertions and mutants, the ECO stage of
 # both levels on the frozen layouts that ci-flow built, the top's layout left
 # unchanged, and the equivalence of the ECO'd slice
 ci-eco:
@@ -78,6 +79,9 @@ ci-eco:
 	    > $(CI_OUT)/$$level-bench.log 2>&1 || { tail -40 $(CI_OUT)/$$level-bench.log; exit 1; }; \
 	  tail -3 $(CI_OUT)/$$level-bench.log; \
 	done
+	@$(MAKE) --no-print-directory eco-rules
+	@$(MAKE) --no-print-directory eco-assertions
+	@$(MAKE) --no-print-directory eco-mutants
 	@$(MAKE) --no-print-directory eco-all
 	@$(MAKE) --no-print-directory eco-top-unchanged
 	@$(MAKE) --no-print-directory BLOCK=ce_slice checks BUILD=$(ECO_SLICE) CHECK_STAGES=$(ECO_STAGE)

@@ -48,7 +48,7 @@ MEASURE_STEPS := flat-timing boundary-clock ir-sum idle-power slvt-share utiliza
                  scan-shift-ce_slice scan-shift-ce_top reset-x-design
 SIGNOFF_DESIGNS := frozen eco
 
-.PHONY: signoff measure-design bump-sources $(SIGNOFF_STEPS) $(MEASURE_STEPS)
+.PHONY: signoff measure-design release bump-sources $(SIGNOFF_STEPS) $(MEASURE_STEPS)
 
 # Every step runs even after an earlier one fails, and the run fails at the
 # end if any did, so that one pass lists all the open items.
@@ -93,6 +93,20 @@ signoff-ce_slice signoff-ce_top signoff-ce_slice_eco signoff-ce_top_eco: signoff
 	@echo "signoff: $* into $(SIGNOFF_DIR)/$*, log $(SIGNOFF_DIR)/$*.log"
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) ' $(SIGNOFF_DIR)/$*.log; tail -1 $(SIGNOFF_DIR)/$*.log; exit $$status
+
+# Release runs of the ECO'd design. A release compares its figures with the
+# record that make signoff wrote, and fails on any item that is still open.
+RELEASE_CONFIGS := ce_slice_eco ce_top_eco
+release:
+	@mkdir -p $(SIGNOFF_DIR)/release
+	@status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  echo "release: $$config into $(SIGNOFF_DIR)/release/$$config, log $(SIGNOFF_DIR)/release/$$config.log"; \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out $(SIGNOFF_DIR)/release/$$config \
+	    > $(SIGNOFF_DIR)/release/$$config.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_DIR)/release/$$config.log; tail -1 $(SIGNOFF_DIR)/release/$$config.log; \
+	done; \
+	exit $$status
 
 # Flat timing across both levels, one session for each mode and corner, the
 # four side by side. Four passes over the launching regions keep a session
