@@ -243,7 +243,8 @@ run or move a check to another one, change its row here too.
      - ``+test=table_bypass``, case C1 with three table-read beats in D - 6
        to D - 4 and a look-up in D - 1, and the broken copy with fills first
        failing ``allocation_in_time``
-     - planned
+     - passed in eco-bench-2: C1 in ``make eco-rules``, and the
+       broken copy with fills first failed ``allocation_in_time``
    * - E2
      - medium
      - Assertion ``lookup_after_own_compress`` missed an allocation taken in
@@ -252,7 +253,8 @@ run or move a check to another one, change its row here too.
        cycle or the cycle before, and each assertion has a broken RTL copy
        that must trip it.
      - ``make eco-assertions``
-     - planned
+     - passed in eco-bench-2: each of the four broken copies failed
+       its own assertion
    * - E3
      - medium
      - The ``[frozen]`` table kept the placement while the stage removes the
@@ -274,7 +276,8 @@ run or move a check to another one, change its row here too.
        local index 10 and 10 XOR 2^k, spread over the six slices, and one
        mutant for each bit.
      - ``+test=table_bypass``, compare-bit set-ups, and ``make eco-mutants``
-     - planned
+     - passed in eco-bench-2: the compare-bit set-ups differ in bits
+       8 to 25 as required, and all 56 mutants were killed
    * - E5
      - low
      - Decap cells put back after routing can break spacing to the new
@@ -290,7 +293,7 @@ run or move a check to another one, change its row here too.
      - In C2 and C4 they differ in all 128 bits (codes 7 and 8 alternating
        against 8 and 7).
      - ``+test=table_bypass`` and ``make eco-mutants``
-     - planned
+     - passed in eco-bench-2, mutant ``codes_from_bank`` killed
    * - E7
      - low
      - A bypass keyed on a matching ``pending_index`` alone, without the bank
@@ -300,7 +303,8 @@ run or move a check to another one, change its row here too.
        and a look-up issues in the first cycle after a core reset.
      - ``+test=table_bypass``, C8 and the reset set-up, and ``make
        eco-mutants``
-     - planned
+     - passed in eco-bench-2, mutant ``forward_without_write`` killed in
+       C4 at L0 + 1, in C8 and in the reset set-up
    * - E8
      - low
      - The check of the test against the two rules gave one verdict per run,
@@ -309,7 +313,8 @@ run or move a check to another one, change its row here too.
        RTL under the ECO'd rule at exactly L0 - 1 and L0, each slice's L0
        comes from its own AR, and a named run applies the mutants.
      - ``make eco-rules`` and ``make eco-mutants``
-     - planned
+     - passed in eco-bench-2: 90 verdicts a run, checked point by
+       point in all four combinations
    * - E9
      - low
      - The slack figures were optimistic: the index registers drive about
@@ -328,7 +333,8 @@ run or move a check to another one, change its row here too.
      - It states that as the frozen release's behaviour and refers to both
        outcomes in *Hessonite-CE interface*.
      - none, a change of the plan's text
-     - planned
+     - done: *Hessonite-CE plan*, section Size-table cache, gives
+       the frozen release's rule as such
    * - E11
      - low
      - The fill of a table read that returned SLVERR or DECERR was not
@@ -338,4 +344,4 @@ run or move a check to another one, change its row here too.
        writes the banks nor performs, as the frozen RTL already does. C4
        runs once with SLVERR on the first table read.
      - ``+test=table_bypass``, C4 with SLVERR
-     - planned
+     - passed in eco-bench-2, C4 with SLVERR passes under both rules
