@@ -101,6 +101,7 @@ include signoff.mk
 include eco.mk
 include tools/eco_sim.mk
 include handoff.mk
+include tools/equiv_eco.mk
 
 # Views of a hardened block come from that block's own make
 $(BLOCK_VIEWS):

@@ -69,7 +69,8 @@ ci-sim:
 # Size-table bypass ECO: the patched bench at both levels, the directed
 # test's rule sweep, assertions and mutants, the ECO stage of
 # both levels on the frozen layouts that ci-flow built, the top's layout left
-# unchanged, and the equivalence of the ECO'd slice
+# unchanged, and the equivalence of the ECO'd slice with the patched RTL and
+# the patched synthesis, which the frozen slice must fail
 ci-eco:
 	@$(MAKE) --no-print-directory eco-sources
 	@mkdir -p $(CI_OUT)
@@ -83,6 +84,8 @@ ci-eco:
 	@$(MAKE) --no-print-directory eco-assertions
 	@$(MAKE) --no-print-directory eco-mutants
 	@$(MAKE) --no-print-directory eco-all
+	@$(MAKE) --no-print-directory eco-equiv-netlists
+	@$(MAKE) --no-print-directory eco-equiv-negative
 	@$(MAKE) --no-print-directory eco-top-unchanged
 	@$(MAKE) --no-print-directory BLOCK=ce_slice checks BUILD=$(ECO_SLICE) CHECK_STAGES=$(ECO_STAGE)
 	@$(MAKE) --no-print-directory BLOCK=ce_top checks BUILD=$(ECO_TOP) CHECK_STAGES=$(ECO_STAGE)

@@ -83,6 +83,8 @@ signoff-build:
 	@$(MAKE) --no-print-directory BLOCK=ce_top gds views
 	@$(MAKE) --no-print-directory equiv-final
 	@$(MAKE) --no-print-directory eco-all
+	@$(MAKE) --no-print-directory eco-equiv-netlists
+	@$(MAKE) --no-print-directory eco-equiv-negative
 	@$(MAKE) --no-print-directory eco-top-unchanged
 
 # The sign-off command, whole, at each level, the slice first because the

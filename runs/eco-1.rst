@@ -67,13 +67,12 @@ What failed or went unchecked
 -----------------------------
 
 - The project's equivalence job passes the ECO'd slice against the patched
-  RTL (exit 0), but it also passed the frozen netlist, without the bypass,
-  against the patched RTL. The job compares ports and outputs with the
-  registers free under ``golden_x: dont_care``, and X values of the golden
-  stand for any value; with ``golden_x: free`` the same negative case had no
-  answer within 10 minutes. This check therefore does not show that the
-  bypass is in the netlist. Sign-off's own equivalence check passed on the
-  ECO'd slice and was not run on that negative case.
+  RTL (exit 0). A negative case was reported here to pass as well, with the
+  frozen netlist against the patched RTL; that was wrong. The netlist of that
+  case was a new layout of the patched synthesis, and the real frozen netlist
+  ends undecided in that job (run equiv-eco-1). The job therefore cannot
+  show on its own that the bypass is in the netlist; the gate-to-gate proof
+  of run equiv-eco-1 does.
 - No whole sign-off of either ECO level has run, nor the own measurements on
   the ECO'd design. DRC, LVS, bench and gate-level simulation of the ECO'd
   slice were not run here.

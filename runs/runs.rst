@@ -235,6 +235,25 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 238 cells added
 
+   * - `eco-bench-2 <eco-bench-2.rst>`_
+     - ce_slice, RTL
+     - rule sweep, 56 mutants and four broken copies by make
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `equiv-eco-1 <equiv-eco-1.rst>`_
+     - ce_slice
+     - gate-to-gate proof of the ECO'd slice, negative on the frozen one
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Open items
 ----------
 
