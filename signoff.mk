@@ -156,7 +156,8 @@ boundary-clock:
 
 # Static IR drop of the two levels added per rail
 ir-sum:
-	@python3 scripts/ir_sum.py --slice $(SIGNOFF_DIR)/$(SLICE_CONFIG)/report.json --top $(SIGNOFF_DIR)/$(TOP_CONFIG)/report.json
+	@python3 scripts/ir_sum.py --slice $(SIGNOFF_DIR)/$(SLICE_CONFIG)/report.json --top $(SIGNOFF_DIR)/$(TOP_CONFIG)/report.json \
+	  --slice-name $(SLICE_CONFIG) --top-name $(TOP_CONFIG)
 
 # Idle against full-load standard-cell power, from a simulation of the workload
 idle-power:

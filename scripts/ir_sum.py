@@ -59,11 +59,13 @@ def main():
                         help="report.json of the slice's whole sign-off run")
     parser.add_argument("--top", dest="top_report", default="build/signoff/ce_top/report.json",
                         help="report.json of the top's whole sign-off run")
+    parser.add_argument("--slice-name", default="ce_slice", help="name of the slice's sign-off configuration")
+    parser.add_argument("--top-name", default="ce_top", help="name of the top's sign-off configuration")
     parser.add_argument("--max", type=float, default=3.0, help="largest sum per rail, in percent of the supply")
     args = parser.parse_args()
 
     levels = {}
-    for level, design, path in (("slice", "ce_slice", args.slice_report), ("top", "ce_top", args.top_report)):
+    for level, design, path in (("slice", args.slice_name, args.slice_report), ("top", args.top_name, args.top_report)):
         print(f"ir_sum: reading {path}")
         try:
             levels[level], status = rail_drops(path, design)
