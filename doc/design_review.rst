@@ -170,7 +170,9 @@ run or move a check to another one, change its row here too.
      - The bypass decides hit or miss on the whole local tile index being
        written.
      - ``+test=table_bypass`` on the ECO patch
-     - planned
+     - passed in clean-2: ``+test=table_bypass`` in the bench of
+       both ECO'd levels, and mutant ``forward_entry_only`` killed in
+       eco-bench-2
    * - S1
      - high
      - An AXI output launched under the full clock insertion delay (about
@@ -265,8 +267,8 @@ run or move a check to another one, change its row here too.
        name under ``except`` with its reason, no register is resized (their
        nets are buffered instead), and no cell may move except named ones.
      - ``signoff run --only frozen`` on the ECO'd slice DEF
-     - passed in eco-1, in a partial sign-off run on the
-       ECO'd slice (frozen, equiv, slack)
+     - passed in clean-2, the frozen check of the ECO'd slice in its
+       whole sign-off (238 added, 1 removed, 0 moved)
    * - E4
      - medium
      - The directed test exercised 4 of the 26 compare bits, so a compare of
@@ -285,7 +287,7 @@ run or move a check to another one, change its row here too.
      - Decap is put back after legalization and before detailed routing,
        and only fill after routing.
      - DRC of the ECO'd slice in its sign-off
-     - planned
+     - passed in clean-2, DRC of the ECO'd slice in its whole sign-off
    * - E6
      - low
      - The codes of the write and of the bank's old entry were not sure to
@@ -324,8 +326,8 @@ run or move a check to another one, change its row here too.
        the compare to the selects and 352.2 ps on the hit path, all still
        positive.
      - timing of the ECO'd slice at SS in its sign-off
-     - passed in eco-1, +15.3 ps at SS in a partial sign-off
-       run on the ECO'd slice
+     - passed in clean-2, +15.3 ps at SS in the whole sign-off of the
+       ECO'd slice
    * - E10
      - low
      - *Hessonite-CE plan*, section Size-table cache, still stated the frozen

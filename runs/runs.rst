@@ -254,6 +254,16 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
 
+   * - `clean-2 <clean-2.rst>`_
+     - both, frozen and ECO'd
+     - make signoff from a clean checkout: PASS, PASS, PASS, OPEN (top's ECO)
+     - +9.7 ps (top), +15.3 ps (ECO'd slice)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 12,211 and 4,952 um2 of cells
+
 Open items
 ----------
 
