@@ -170,16 +170,38 @@ and does not list the rest.
 Release and hand-off
 --------------------
 
-RELEASE_AND_HANDOFF
+``make release`` ran ``signoff run --release`` at both ECO'd levels against
+the record that ``make signoff`` had written, in 2,845 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS ce_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 8 s
+   ERROR goals        3 of 6 items passed, 0 s
+   SIGNOFF FAIL ce_top_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+A release admits no open item, so the top's four 'tool:' rows fail it. The
+other 29 checks of the top passed, its record among them.
+
+``make handoff`` then collected both designs in 16 s: 24 views each (GDS of
+the merged top and of the slice, LEF, Liberty at SS, TT and FF, netlists,
+sign-off's SPEF at three corners, SDC of both modes, the slice's budget SDC
+and the flat timing report), every source checked against its layout.
+
+After the run the checkout was brought to commit 4895333. There ``make
+SIGNOFF_DESIGN=eco ir-sum`` passed (1.791% and 1.908%), and so did ``make
+eco-equiv-netlists`` (exit 0) and ``make eco-equiv-negative`` (the frozen
+slice differs at ``result_hit_q``).
 
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` exited 2 on the ECO'd IR sum, as above. The fix was not
-  run through ``make signoff`` again.
+- ``make signoff`` exited 2 on the ECO'd IR sum, as above. The fixed step
+  ran alone afterwards; the whole of ``make signoff`` was not run again.
 - The gate-to-gate proof of the ECO'd slice (``eco-equiv-netlists`` and its
-  negative) joined ``make signoff`` after b231dec and did not run in this
-  checkout. It passed in the working tree (run equiv-eco-1) and in CI.
+  negative) joined ``make signoff`` after b231dec, so it ran in this
+  checkout only afterwards, as above, and in CI.
+- ``make release`` fails on the top, as above.
 - The top's frozen check and its three ECO goals are open, as above.
 - The DRC deck ran on a sample of windows at each level, as sign-off draws
   them: 77 of 384 at the slice and 555 of 2,772 at the top.
