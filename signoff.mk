@@ -37,7 +37,11 @@ endif
 # kit has one set of extraction rules, so the slow corner's file serves all.
 TOP_SPEF     = $(SIGNOFF_DIR)/$(TOP_CONFIG)/parasitics/SS.spef
 SLICE_SPEF   = $(SIGNOFF_DIR)/$(SLICE_CONFIG)/parasitics/SS.spef
-LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(TOP_SPEF) \
+# The flat sessions read each slice copy's SPEF with -path, which leaves out
+# the slice's port nets, and the top's SPEF with those nets joined in
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5
+STITCHED_SPEF = $(MEASURE_DIR)/parasitics/top_stitched_SS.spef
+LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(STITCHED_SPEF) \
                 SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_SPEF)
 
 # Steps of a sign-off run, in order: the builds, the sign-off command at
@@ -48,7 +52,7 @@ MEASURE_STEPS := flat-timing boundary-clock ir-sum idle-power slvt-share utiliza
                  scan-shift-ce_slice scan-shift-ce_top reset-x-design
 SIGNOFF_DESIGNS := frozen eco
 
-.PHONY: signoff measure-design release bump-sources $(SIGNOFF_STEPS) $(MEASURE_STEPS)
+.PHONY: signoff measure-design release bump-sources stitch-spef $(SIGNOFF_STEPS) $(MEASURE_STEPS)
 
 # Every step runs even after an earlier one fails, and the run fails at the
 # end if any did, so that one pass lists all the open items.
@@ -110,12 +114,19 @@ release:
 	done; \
 	exit $$status
 
+# The top's sign-off SPEF with the slice's port nets joined into each top
+# net that reaches a slice pin, for the flat sessions
+stitch-spef:
+	@mkdir -p $(MEASURE_DIR)/parasitics
+	@python3 scripts/spef_stitch.py --top $(TOP_SPEF) --slice $(SLICE_SPEF) \
+	  --instances "$(SLICE_INSTANCES)" --out $(STITCHED_SPEF)
+
 # Flat timing across both levels, one session for each mode and corner, the
 # four side by side. Four passes over the launching regions keep a session
 # near 6.5 GB, where one pass takes about 11 GB.
 FLAT_PASSES  ?= 4
 FLAT_THREADS ?= 3
-flat-timing:
+flat-timing: stitch-spef
 	@mkdir -p $(MEASURE_DIR)/flat_timing
 	@for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
@@ -127,7 +138,7 @@ flat-timing:
 	@status=0; \
 	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
-	  grep '^flat_timing:' $$log | grep -v parasitics; \
+	  grep '^flat_timing:' $$log | grep -v 'parasitics of'; \
 	  test "$$(cat $$log.status)" = 0 || { echo "flat-timing: $$mode at $$corner failed, see $$log"; status=1; }; \
 	done; done; \
 	exit $$status
@@ -135,7 +146,7 @@ flat-timing:
 # Clock arrival at the port registers on both sides of the slice boundary,
 # the three corners of a mode side by side
 BOUNDARY_THREADS ?= 4
-boundary-clock:
+boundary-clock: stitch-spef
 	@mkdir -p $(MEASURE_DIR)/boundary_clock
 	@status=0; \
 	for mode in $(SIGNOFF_MODES); do \
@@ -160,10 +171,10 @@ ir-sum:
 	  --slice-name $(SLICE_CONFIG) --top-name $(TOP_CONFIG)
 
 # Idle against full-load standard-cell power, from a simulation of the workload
-idle-power:
+idle-power: stitch-spef
 	@python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
 	  --design designs/$(TOP_CONFIG).json --config signoff/$(TOP_CONFIG).toml \
-	  --top-netlist $(TOP_LAYOUT).v --top-spef $(TOP_SPEF) \
+	  --top-netlist $(TOP_LAYOUT).v --top-spef $(STITCHED_SPEF) \
 	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_SPEF)
 
 # SLVT share and utilization of each level's final layout

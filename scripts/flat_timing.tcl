@@ -101,11 +101,60 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
 puts "$tag: parasitics of the top"
 read_spef -reduce $top_spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set channel [open $report_dir/$name.annotation.rpt w]
 puts $channel $annotation
 close $channel
+
+# Every driver that has a load must carry parasitics. A slice's port nets
+# reach the timer only through the stitched top SPEF (scripts/spef_stitch.py);
+# an output pin that drives nothing, such as a half adder's unused carry,
+# has no wire to extract.
+set unloaded 0
+set loaded {}
+set listed 0
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set section whole }
+  if {[regexp {^Found \d+ partially} $line]} { set section partial }
+  if {$section ne "whole" || ![regexp {^\s+(\S+)$} $line -> pin_name]} { continue }
+  incr listed
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "$tag: $name: cannot find the unannotated driver $pin_name"
+    exit 1
+  }
+  # Loads across the hierarchy: leaf inputs and the top's output ports
+  set loads 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    set direction [get_property $other direction]
+    if {[$other is_leaf] ? $direction eq "input" : ([string first / [get_full_name $other]] < 0 && $direction eq "output")} {
+      incr loads
+    }
+  }
+  $connected finish
+  if {$loads} {
+    lappend loaded $pin_name
+  } else {
+    incr unloaded
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $listed} {
+  puts "$tag: $name: cannot read the parasitic annotation report"
+  exit 1
+}
+puts "$tag: $name $unannotated drivers without parasitics, $unloaded of them driving nothing"
+if {[llength $loaded]} {
+  puts "$tag: $name: [llength $loaded] drivers with loads have no parasitics, such as [lrange $loaded 0 4]"
+  exit 1
+}
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
+  puts "$tag: $name: $partial drivers have parasitics on part of their net only"
+  exit 1
+}
 
 # A session that only wants the linked design stops here
 if {[info exists ::flat_design_only] && $::flat_design_only} {
@@ -307,10 +356,7 @@ if {[dict size $output_setup] && [info exists input_slack(max)]} {
   puts $line
   puts $channel $line
 }
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts $channel "unannotated drivers $unannotated"
-  puts "$tag: $name $unannotated drivers without parasitics"
-}
+puts $channel "unannotated drivers $unannotated, $unloaded of them driving nothing"
 
 # Verdict
 set faults {}
