@@ -80,7 +80,11 @@ each release into a folder of its own, ``build/handoff/frozen`` and
      - 
 
 For flat timing you read each level's netlist and its SPEF, the slices' with
-the path of their instance. The Liberty views are written from the
+the path of their instance. A timer that keeps only the nets inside each
+slice copy drops the slices' port nets, whose wire inside the slice reaches
+38.5 fF on ``axi_awaddr[18]``: ``scripts/spef_stitch.py`` writes the top's
+SPEF with those nets joined in at the slice pins, which is what the flat
+measurements read (run flat-3). The Liberty views are written from the
 constraints without their driving cells, so the slow clock-to-output of the
 driving cell is not counted into every arc. The mode SDCs and the budgets
 count port delays from a register at the mean clock arrival, which

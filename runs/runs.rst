@@ -171,6 +171,15 @@ unless a record says otherwise. Hold is at the same corner.
      - 
      - 
      - 
+   * - `flat-3 <flat-3.rst>`_
+     - both, flat, ECO'd
+     - own measurements, slice port nets joined into the top's SPEF
+     - +9.7 ps
+     - 0
+     - +8.1 ps
+     - 
+     - 
+     - 
    * - `slice-3 <slice-3.rst>`_
      - ce_slice
      - ECO stage, hard keep-outs
