@@ -353,8 +353,11 @@ Clock arrival at the AXI ports of the ECO'd design
 
 The ECO adds no register and no clock-tree cell, and the top's layout is
 unchanged, so the AXI port registers keep their clock tree. The same script
-measured the arrival again on the ECO'd layouts. It moved by 0.1 ps at most
-against the frozen design (run clean-2). You can print
+measured the arrival again on the ECO'd layouts, now with the slices' port
+nets joined into the top's parasitics (run flat-3), so that the wire of each
+slice's clock port counts: the means lie 1.1 to 2.4 ps later than in clean-2,
+and within 0.1 ps of the frozen design measured the same way (run clean-3).
+You can print
 this table from ``build/measure_eco/boundary_clock`` with
 ``scripts/handoff_clock_table.py``.
 
@@ -366,34 +369,34 @@ this table from ``build/measure_eco/boundary_clock`` with
      - TT (ps)
      - FF (ps)
    * - 0
-     - 743.0
-     - 576.3
-     - 479.9
+     - 745.4
+     - 577.9
+     - 481.0
    * - 1
-     - 740.3
-     - 573.6
-     - 477.2
+     - 742.6
+     - 575.2
+     - 478.4
    * - 2
-     - 739.5
-     - 573.3
-     - 477.2
+     - 741.7
+     - 574.8
+     - 478.3
    * - 3
-     - 739.0
-     - 572.8
-     - 476.6
+     - 741.0
+     - 574.1
+     - 477.7
    * - 4
-     - 740.3
-     - 574.7
-     - 478.9
+     - 742.6
+     - 576.3
+     - 480.1
    * - 5
-     - 746.3
-     - 580.6
-     - 484.6
+     - 748.4
+     - 582.1
+     - 485.7
 
-The figures are the midpoint of early and late arrival in functional mode, measured by
+The figures are the midpoint of early and late arrival in func mode, measured by
 ``scripts/boundary_clock.tcl`` on the routed top with its slices and sign-off's
-parasitics (run clean-2). The top's own registers average 732.1, 568.0 and 473.9 ps
-at SS, TT and FF. The slices' means lie within 7.2 ps of each other at SS,
+parasitics (run clean-3). The top's own registers average 732.1, 568.0 and 473.9 ps
+at SS, TT and FF. The slices' means lie within 7.4 ps of each other at SS,
 and the registers of one slice's AXI port spread over at most 26.3 ps.
 
 Port budgets

@@ -272,6 +272,16 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 12,211 and 4,952 um2 of cells
+   * - `clean-3 <clean-3.rst>`_
+     - both, frozen and ECO'd
+     - make signoff from a clean checkout, exit 0: PASS, PASS, PASS, OPEN
+       (top's ECO, tool rows only)
+     - +9.7 ps (top), +15.3 ps (ECO'd slice)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 12,211 and 4,952 um2 of cells
 
 Open items
 ----------
