@@ -317,36 +317,35 @@ The SDC of the top carries it as the boundary latency of the AXI ports.
      - TT (ps)
      - FF (ps)
    * - 0
-     - 743.0
-     - 576.3
-     - 479.9
+     - 745.3
+     - 577.9
+     - 481.0
    * - 1
-     - 740.2
-     - 573.6
-     - 477.2
+     - 742.6
+     - 575.1
+     - 478.3
    * - 2
-     - 739.4
-     - 573.3
-     - 477.2
-   * - 3
-     - 739.0
-     - 572.7
-     - 476.6
-   * - 4
-     - 740.3
+     - 741.6
      - 574.7
-     - 478.9
+     - 478.3
+   * - 3
+     - 741.0
+     - 574.1
+     - 477.6
+   * - 4
+     - 742.5
+     - 576.2
+     - 480.0
    * - 5
-     - 746.2
-     - 580.5
-     - 484.6
+     - 748.3
+     - 582.0
+     - 485.7
 
-The figures are the midpoint of early and late arrival in functional mode,
-measured by ``scripts/boundary_clock.tcl`` on the routed top with its slices
-and sign-off's parasitics (run clean-1). The top's own registers average
-732.2, 568.0 and 474.0 ps at SS, TT and FF. The slices' means lie within
-7.2 ps of each other at SS, and the registers of one slice's AXI port spread
-over about 26 ps.
+The figures are the midpoint of early and late arrival in func mode, measured by
+``scripts/boundary_clock.tcl`` on the routed top with its slices and sign-off's
+parasitics (run clean-3). The top's own registers average 732.1, 568.0 and 473.9 ps
+at SS, TT and FF. The slices' means lie within 7.4 ps of each other at SS,
+and the registers of one slice's AXI port spread over at most 26.1 ps.
 
 Clock arrival at the AXI ports of the ECO'd design
 --------------------------------------------------
