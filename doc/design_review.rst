@@ -6,7 +6,8 @@ once more after the first round of fixes. Each fault below was shown with a
 concrete failing case, and *Hessonite-CE plan* and *Hessonite-CE interface*
 were changed as the fix column says. The rows R1 to R13 come from the first
 review and S1 to S5 from the second. The rows E1 to E11 come from the review
-of *Hessonite-CE ECO plan*, which changed that plan and the ECO's RTL patch.
+of *Hessonite-CE ECO plan*, which changed that plan and the ECO's RTL patch,
+and E12 from the first sign-off of the ECO'd top.
 
 The column "covered by" names the testbench run (``+test=NAME``) or the
 layout run that must show the fault fixed. The status column says whether
@@ -347,3 +348,20 @@ run or move a check to another one, change its row here too.
        runs once with SLVERR on the first table read.
      - ``+test=table_bypass``, C4 with SLVERR
      - passed in eco-bench-2, C4 with SLVERR passes under both rules
+   * - E12
+     - medium
+     - The ECO'd top's configuration held a ``[frozen]`` table against the
+       frozen top and three ECO goals. The top needed no repair with the
+       ECO'd slice views, so its final layout is the frozen one byte for
+       byte, the frozen check refused to compare a layout with itself, and
+       the goals, which take their figures from that check, had none. The
+       ECO'd top could not pass sign-off.
+     - The ECO'd top is signed off as what it is, the frozen top's layout
+       and netlist with the ECO'd slice's LEF, Liberty and GDS, with no
+       ``[frozen]`` table and no goals. The slice's ``[frozen]`` table
+       holds the slice's outline, pins and pin order, on which the top's
+       wiring rests. ``make eco-top-unchanged`` asserts that the top's
+       stage changed nothing. A later slice change that makes the top need
+       repair brings back a ``[frozen]`` table against the frozen top.
+     - the whole sign-off of ``ce_top_eco`` and its ``--release`` run
+     - planned

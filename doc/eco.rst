@@ -519,14 +519,13 @@ slice GDS for all six instances.
 Goals
 -----
 
-These goals are set before any ECO run and go into the ECO's sign-off
-configurations (``signoff/ce_slice_eco.toml`` and ``signoff/ce_top_eco.toml``)
-with the figures of their ``[frozen]`` table. Sign-off cannot read the
-router's database, so the start of each ``[frozen]`` table is the frozen
-routed DEF of its level (``build/ce_slice/6_eco.def`` and
-``build/ce_top/6_eco.def``). Each table keeps ports, pins, pin order,
-outline, clock tree and placement. Its ``except`` list names the cells that
-the stage may take out or move, each with its reason:
+These goals were set before any ECO run. The slice's go into its ECO
+sign-off configuration (``signoff/ce_slice_eco.toml``) with the figures of
+its ``[frozen]`` table. Sign-off cannot read the router's database, so the
+start of that table is the frozen routed DEF (``build/ce_slice/6_eco.def``).
+The table keeps ports, pins, pin order, outline, clock tree and placement.
+Its ``except`` list names the cells that the stage may take out or move,
+each with its reason:
 
 * ``u_size_table._05040_``, removed because the new hit logic replaces it,
 * ``FILLER_*``, the fill and decap cells, which the stage takes out and puts
@@ -586,6 +585,20 @@ the stage may take out or move, each with its reason:
 
 The limits of the specification stay as they are at both levels. The ECO'd
 release must also meet the flat timing and idle power targets again.
+
+The top's three goals bounded a repair that turned out not to be needed.
+With the ECO'd slice views the top's stage found no failing endpoint and
+wrote the frozen top's layout and netlist unchanged, which ``make
+eco-top-unchanged`` asserts by comparing the DEF and the netlist with the
+frozen ones. The ECO'd top is therefore judged as the frozen top's layout
+with the ECO'd slice's LEF, Liberty and GDS. Its configuration
+(``signoff/ce_top_eco.toml``) has no ``[frozen]`` table and no goals, since
+a frozen check of a layout against itself cannot fail, and it runs every
+other check of the top. The slice's ``[frozen]`` table holds the outline,
+pins and pin order on which the top's wiring rests. Should a later slice
+change make the top need repair, its stage writes a new layout, and the
+configuration then takes a ``[frozen]`` table against the frozen top and
+these goals.
 
 Verification
 ------------

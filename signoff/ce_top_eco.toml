@@ -1,5 +1,13 @@
 # Engine top sign-off after the size-table bypass ECO
 
+# The frozen top's layout and netlist with the ECO'd slice's LEF, Liberty and
+# GDS. The top needed no repair with the ECO'd slice views, so this level has
+# no ECO of its own: no [frozen] table and no ECO goals, since a frozen check
+# of a layout against itself cannot fail. The slice's [frozen] table holds the
+# slice's outline, pins and pin order, which the top's wiring relies on. If a
+# later slice change makes the top need repair, the top's ECO stage writes a
+# new layout and this file then takes a [frozen] table against the frozen top.
+
 include = "signoff/ce_top.limits.toml"
 design = "designs/ce_top_eco.json"
 
@@ -283,21 +291,3 @@ sources.VSS = [
   ["M9", 806.0, 244.4], ["M9", 806.0, 250.0], ["M9", 806.0, 255.6], ["M9", 844.0, 244.4], ["M9", 844.0, 250.0], ["M9", 844.0, 255.6], ["M9", 850.0, 244.4], ["M9", 850.0, 250.0], ["M9", 850.0, 255.6], ["M9", 856.0, 244.4], ["M9", 856.0, 250.0], ["M9", 856.0, 255.6], ["M9", 894.0, 244.4], ["M9", 894.0, 250.0], ["M9", 894.0, 255.6],
   ["M9", 900.0, 244.4], ["M9", 900.0, 250.0], ["M9", 900.0, 255.6], ["M9", 906.0, 244.4], ["M9", 906.0, 250.0], ["M9", 906.0, 255.6], ["M9", 944.0, 244.4], ["M9", 944.0, 250.0], ["M9", 944.0, 255.6], ["M9", 950.0, 244.4], ["M9", 950.0, 250.0], ["M9", 950.0, 255.6], ["M9", 956.0, 244.4], ["M9", 956.0, 250.0], ["M9", 956.0, 255.6],
 ]
-
-# The ECO against the frozen routed top
-[frozen]
-start = "build/ce_top/6_eco.def"
-keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-
-# Bounds of the ECO plan
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 12
