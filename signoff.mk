@@ -1,7 +1,8 @@
 # Sign-off of both levels and the project's own measurements
 
 SIGNOFF         ?= signoff
-SIGNOFF_FLAGS   ?= --record
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?= --record -j $(SIGNOFF_THREADS)
 TIMER           ?= sta
 MEASURE_THREADS ?= 4
 SIGNOFF_DIR     := build/signoff
@@ -52,22 +53,44 @@ MEASURE_STEPS := flat-timing boundary-clock ir-sum idle-power slvt-share utiliza
                  scan-shift-ce_slice scan-shift-ce_top reset-x-design
 SIGNOFF_DESIGNS := frozen eco
 
-.PHONY: signoff measure-design release bump-sources stitch-spef $(SIGNOFF_STEPS) $(MEASURE_STEPS)
+.PHONY: signoff layout-sums measure-design release bump-sources stitch-spef flat-parasitics-negative $(SIGNOFF_STEPS) $(MEASURE_STEPS)
 
 # Every step runs even after an earlier one fails, and the run fails at the
-# end if any did, so that one pass lists all the open items.
+# end if any did, so that one pass lists all the open items. The two slices'
+# sign-off runs, which need the most memory, go one after the other. The
+# frozen and the ECO'd design then go on side by side, each its top's
+# sign-off and then its measurements: a top's run spends most of its time in
+# two single-threaded timing audits, so the two lanes share the cores well.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	for design in $(SIGNOFF_DESIGNS); do for step in $(MEASURE_STEPS); do \
-	  echo "signoff: $$step of the $$design design"; \
-	  $(MAKE) --no-print-directory SIGNOFF_DESIGN=$$design $$step || failed="$$failed $$design:$$step"; \
-	done; done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/failed; \
+	step() { echo "signoff: $$1"; shift; $(MAKE) --no-print-directory "$$@" || echo "$$*" >> $(SIGNOFF_DIR)/failed; }; \
+	start=$$(date +%s); \
+	step "builds" signoff-build; \
+	step "layout sums" layout-sums; \
+	step "sign-off of ce_slice" signoff-ce_slice; \
+	step "sign-off of ce_slice_eco" signoff-ce_slice_eco; \
+	echo "signoff: the frozen design's lane, log $(SIGNOFF_DIR)/lane_frozen.log"; \
+	{ step "sign-off of ce_top" signoff-ce_top; \
+	  step "measurements of the frozen design" SIGNOFF_DESIGN=frozen measure-design $(LANE_LIMITS); \
+	} > $(SIGNOFF_DIR)/lane_frozen.log 2>&1 & \
+	echo "signoff: the ECO'd design's lane, log $(SIGNOFF_DIR)/lane_eco.log"; \
+	{ step "sign-off of ce_top_eco" signoff-ce_top_eco; \
+	  step "measurements of the ECO'd design" SIGNOFF_DESIGN=eco measure-design $(LANE_LIMITS); \
+	} > $(SIGNOFF_DIR)/lane_eco.log 2>&1 & \
+	wait; \
+	for lane in frozen eco; do grep -E '^(signoff|measure-design|SIGNOFF) ?' $(SIGNOFF_DIR)/lane_$$lane.log; done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ -s $(SIGNOFF_DIR)/failed ]; then echo "signoff: FAILED: $$(cat $(SIGNOFF_DIR)/failed | tr '\n' ';')"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The two lanes keep to two flat sessions each at a time
+LANE_LIMITS := FLAT_AT_ONCE=2
+
+# Final layouts of both designs, whose sums two clean runs compare
+LAYOUT_DEFS = build/ce_slice/$(FINAL_STAGE_ce_slice).def build/ce_top/$(FINAL_STAGE_ce_top).def \
+              $(ECO_SLICE)/$(ECO_STAGE).def $(ECO_TOP)/$(ECO_STAGE).def
+layout-sums:
+	@python3 scripts/layout_sums.py $(LAYOUT_DEFS)
 
 # The measurements alone, of the design that SIGNOFF_DESIGN names
 measure-design:
@@ -108,7 +131,7 @@ release:
 	@status=0; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "release: $$config into $(SIGNOFF_DIR)/release/$$config, log $(SIGNOFF_DIR)/release/$$config.log"; \
-	  $(SIGNOFF) run signoff/$$config.toml --release --out $(SIGNOFF_DIR)/release/$$config \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/release/$$config \
 	    > $(SIGNOFF_DIR)/release/$$config.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|OPEN|ERROR) ' $(SIGNOFF_DIR)/release/$$config.log; tail -1 $(SIGNOFF_DIR)/release/$$config.log; \
 	done; \
@@ -121,19 +144,41 @@ stitch-spef:
 	@python3 scripts/spef_stitch.py --top $(TOP_SPEF) --slice $(SLICE_SPEF) \
 	  --instances "$(SLICE_INSTANCES)" --out $(STITCHED_SPEF)
 
+# The flat session's parasitics check on a stitched SPEF with one slice port
+# net left unjoined, which must fail
+NEGATIVE_PORT   ?= u_slice3:axi_araddr[10]
+NEGATIVE_DIR     = $(MEASURE_DIR)/negative
+flat-parasitics-negative:
+	@mkdir -p $(NEGATIVE_DIR)
+	@python3 scripts/spef_stitch.py --top $(TOP_SPEF) --slice $(SLICE_SPEF) --instances "$(SLICE_INSTANCES)" \
+	  --out $(NEGATIVE_DIR)/top_stitched_SS.spef --leave-out '$(NEGATIVE_PORT)'
+	@log=$(NEGATIVE_DIR)/flat_parasitics.log; \
+	MODE=func CORNER=SS REPORT_DIR=$(NEGATIVE_DIR) $(LAYOUTS) TOP_SPEF=$(NEGATIVE_DIR)/top_stitched_SS.spef \
+	  $(TIMER) -threads $(MEASURE_THREADS) -no_splash -exit scripts/flat_parasitics.tcl > $$log 2>&1; status=$$?; \
+	grep '^flat_parasitics:' $$log | grep -v 'parasitics of'; \
+	if [ $$status = 0 ]; then echo "flat-parasitics-negative: the session passed with $(NEGATIVE_PORT) unjoined"; exit 1; fi; \
+	if ! grep -qE 'have no parasitics|on part of their net only' $$log; then \
+	  echo "flat-parasitics-negative: the session failed for another reason, see $$log"; exit 1; fi; \
+	echo "flat-parasitics-negative: the session fails with $(NEGATIVE_PORT) unjoined"
+
 # Flat timing across both levels, one session for each mode and corner, the
-# four side by side. Four passes over the launching regions keep a session
-# near 6.5 GB, where one pass takes about 11 GB.
+# four side by side or FLAT_AT_ONCE at a time. Four passes over the
+# launching regions keep a session near 6.5 GB, where one pass takes about
+# 11 GB.
 FLAT_PASSES  ?= 4
-FLAT_THREADS ?= 3
+FLAT_THREADS ?= 2
+FLAT_AT_ONCE ?= 4
 flat-timing: stitch-spef
 	@mkdir -p $(MEASURE_DIR)/flat_timing
-	@for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
+	@running=0; \
+	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(MEASURE_DIR)/flat_timing/$${mode}_$$corner.log; \
 	  echo "flat-timing: $(SIGNOFF_DESIGN) $$mode at $$corner, log $$log"; \
 	  { MODE=$$mode CORNER=$$corner PASSES=$(FLAT_PASSES) REPORT_DIR=$(MEASURE_DIR)/flat_timing $(LAYOUTS) \
 	    $(TIMER) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    echo $$? > $$log.status; } & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(FLAT_AT_ONCE) ]; then wait; running=0; fi; \
 	done; done; wait
 	@status=0; \
 	for mode in $(SIGNOFF_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -145,7 +190,7 @@ flat-timing: stitch-spef
 
 # Clock arrival at the port registers on both sides of the slice boundary,
 # the three corners of a mode side by side
-BOUNDARY_THREADS ?= 4
+BOUNDARY_THREADS ?= 2
 boundary-clock: stitch-spef
 	@mkdir -p $(MEASURE_DIR)/boundary_clock
 	@status=0; \

@@ -3,6 +3,13 @@
 include = "signoff/ce_top.limits.toml"
 design = "designs/ce_top.json"
 
+# Time-outs of every tool, three times the command's own. The timing audit
+# of func at SS searches from each of the top's 3,340 input ports twice, and
+# took 2,652 s with the machine idle and 3,225 s beside whole sign-off runs
+# of the slice, the top and the ECO'd slice (run audit-1). The command's own
+# time-out of 60 minutes is less than twice the slower.
+patience = 3
+
 [files]
 synth = "build/ce_top/1_synth.v"
 def = "build/ce_top/6_eco.def"
