@@ -165,6 +165,10 @@ def stitch_net(net, top_spef, slice_spef, slice_ports, instances, counts):
             prefix, suffix = split_node(fields[1])
             instance = top_spef.name(prefix)
             if suffix is not None and instance in instances:
+                if (instance, suffix) == counts["left_out"]:
+                    counts["left_out_seen"] += 1
+                    kept_conn.append(entry)
+                    continue
                 if suffix not in slice_ports:
                     if suffix not in slice_spef.ports:
                         fail(f"{top_spef.path}: {instance}:{suffix} is no port of the slice SPEF")
@@ -260,12 +264,19 @@ def main():
     parser.add_argument("--slice", required=True, help="the slice's SPEF")
     parser.add_argument("--instances", required=True, help="the slice copies, space separated")
     parser.add_argument("--out", required=True, help="the stitched top SPEF")
+    parser.add_argument("--leave-out", metavar="INSTANCE:PORT",
+                        help="leave this one slice port net unjoined, for the negative test of the flat session")
     args = parser.parse_args()
 
     instances = set(args.instances.split())
     slice_spef, slice_ports = slice_port_nets(args.slice)
     top_spef, nets = read_nets(args.top)
-    counts = {"joined": 0, "empty": set()}
+    counts = {"joined": 0, "empty": set(), "left_out": None, "left_out_seen": 0}
+    if args.leave_out:
+        instance, _, port = args.leave_out.partition(":")
+        if instance not in instances or not port:
+            fail(f"--leave-out {args.leave_out} names no slice copy and port")
+        counts["left_out"] = (instance, port)
     seen = {instance: 0 for instance in instances}
     with open(args.out, "w") as channel:
         for line in top_spef.header:
@@ -295,6 +306,10 @@ def main():
             for entry in joined["res"]:
                 channel.write(entry + "\n")
             channel.write("*END\n\n")
+    if counts["left_out"] and counts["left_out_seen"] != 1:
+        fail(f"--leave-out {args.leave_out} matched {counts['left_out_seen']} slice pins, where one was expected")
+    if counts["left_out"]:
+        print(f"spef_stitch: left {args.leave_out} unjoined")
     missing = sorted(instance for instance, count in seen.items() if count == 0)
     if missing:
         fail(f"no top net reaches {', '.join(missing)}")
