@@ -7,12 +7,11 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 
 import handoff_flat_report
+import handoff_sdc
 
-HERE = os.path.dirname(os.path.abspath(__file__))
 LEVELS = ("ce_top", "ce_slice")
 CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 BUDGET_SOURCE = "constraints/ce_slice/func.sdc"
@@ -187,7 +186,12 @@ class Release:
             else:
                 self.add(f"{name}_{corner}.spef", [spef], made_by)
 
-    # Constraints of each mode, as sign-off and the layout read them
+    def sdc_level(self, name):
+        layout, _, signoff = self.level(name)
+        return handoff_sdc.Level(name, layout, signoff, self.args.slice_views if name == "ce_top" else None)
+
+    # Stand-alone constraints of each mode and corner, from the constraints
+    # that sign-off and the layout read and the references that sign-off found
     def constraints(self, name):
         layout, _, signoff = self.level(name)
         build, stage = os.path.split(layout)
@@ -210,10 +214,15 @@ class Release:
             if stale:
                 self.fail(f"{', '.join(stale)} has changed since the layout {layout} was made")
                 continue
-            self.add(f"{name}_{mode}.sdc", sources, "the constraints of the level", generated=("sdc", sdc))
-        if name == "ce_slice" and self.present(BUDGET_SOURCE, "the constraints of the slice"):
-            self.add("ce_slice_budgets.sdc", inlined_sources(BUDGET_SOURCE), "scripts/handoff_budgets.tcl",
-                     generated=("budgets", BUDGET_SOURCE))
+            for corner in self.args.corners:
+                table = os.path.join(signoff, "timing", mode, corner, "sta.tsv")
+                if not self.present(table, f"signoff run --out {signoff}"):
+                    continue
+                self.add(f"{name}_{mode}_{corner}.sdc", sources + [table], handoff_sdc.GENERATOR,
+                         generated=("sdc", name, mode, corner))
+                if name == "ce_slice" and sdc == BUDGET_SOURCE:
+                    self.add(f"ce_slice_budgets_{corner}.sdc", sources + [table], "scripts/handoff_budgets.tcl",
+                             generated=("budgets", name, mode, corner))
 
     # Flat timing of the release's layouts, from the run that read them
     def flat_timing(self):
@@ -255,6 +264,14 @@ class Release:
         shutil.rmtree(partial, ignore_errors=True)
         os.makedirs(partial)
         lines = []
+
+        # References of every stand-alone SDC, two timer sessions at a time
+        jobs = sorted({view["generated"][1:] for view in self.views if view["generated"] and view["generated"][0] == "sdc"})
+        references, errors = handoff_sdc.resolve([(self.sdc_level(name), mode, corner) for name, mode, corner in jobs],
+                                                 self.args.sessions)
+        for error in errors:
+            self.fail(error)
+
         for view in self.views:
             target = os.path.join(partial, view["target"])
             kind = view["generated"]
@@ -266,13 +283,19 @@ class Release:
                 if (before.st_size, before.st_mtime) != (after.st_size, after.st_mtime):
                     self.fail(f"{source} changed while it was copied")
                     continue
-            elif kind[0] == "sdc":
-                write_inlined(kind[1], target)
-            elif kind[0] == "budgets":
-                result = subprocess.run(["tclsh", os.path.join(HERE, "handoff_budgets.tcl"), kind[1], target],
-                                        capture_output=True, text=True)
-                if result.returncode:
-                    self.fail(f"scripts/handoff_budgets.tcl failed on {kind[1]}: {result.stderr.strip()}")
+            elif kind[0] in ("sdc", "budgets"):
+                found = references.get(kind[1:])
+                if found is None:
+                    self.fail(f"{view['target']} has no references, as its session failed")
+                    continue
+                level = self.sdc_level(kind[1])
+                try:
+                    if kind[0] == "sdc":
+                        handoff_sdc.write_mode(level, kind[2], kind[3], found, target)
+                    else:
+                        handoff_sdc.write_budgets(level, kind[3], found, target)
+                except handoff_sdc.HandoffError as error:
+                    self.fail(f"{view['target']}: {error}")
                     continue
             elif kind[0] == "flat":
                 with open(target, "w") as handle:
@@ -295,8 +318,9 @@ class Release:
         out = self.args.out
         expected = {f"{name}.{suffix}" for name in LEVELS for suffix in ("gds", "lef", "v")}
         expected |= {f"{name}_{corner}.{suffix}" for name in LEVELS for corner in self.args.corners for suffix in ("lib", "spef")}
-        expected |= {f"{name}_{mode}.sdc" for name in LEVELS for mode in self.args.modes}
-        expected |= {"ce_slice_budgets.sdc", "ce_top_flat_timing.rpt"}
+        expected |= {f"{name}_{mode}_{corner}.sdc" for name in LEVELS for mode in self.args.modes for corner in self.args.corners}
+        expected |= {f"ce_slice_budgets_{corner}.sdc" for corner in self.args.corners}
+        expected |= {"ce_top_flat_timing.rpt"}
         listed = {}
         with open(os.path.join(out, "manifest.txt")) as handle:
             for line in handle:
@@ -324,26 +348,6 @@ def inlined_sources(sdc):
     return sources
 
 
-def inlined_text(sdc):
-    lines = []
-    with open(sdc) as handle:
-        for line in handle:
-            match = INLINE_SOURCE.match(line)
-            if match:
-                shared = os.path.join(os.path.dirname(sdc), match.group(1))
-                lines.append(f"# Sourced from {shared}\n")
-                lines += inlined_text(shared)
-            else:
-                lines.append(line)
-    return lines
-
-
-def write_inlined(sdc, target):
-    with open(target, "w") as handle:
-        handle.write(f"# Taken by scripts/handoff_collect.py from {sdc}, with the files it sources inlined\n\n")
-        handle.writelines(inlined_text(sdc))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="frozen or eco")
@@ -355,6 +359,7 @@ def main():
     parser.add_argument("--top-signoff", required=True, help="sign-off folder of the top")
     parser.add_argument("--slice-signoff", required=True)
     parser.add_argument("--flat", required=True, help="flat-timing folder of the release")
+    parser.add_argument("--sessions", required=True, help="folder of the timer sessions that find the SDCs' references")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--flat-corners", default="SS FF")
     parser.add_argument("--modes", default="func scan_shift")
