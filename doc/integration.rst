@@ -57,16 +57,17 @@ each release into a folder of its own, ``build/handoff/frozen`` and
        of a level carry the same parasitics.
      - ``build/signoff/CONFIG/parasitics/``, CONFIG being ``ce_top``,
        ``ce_slice``, ``ce_top_eco`` or ``ce_slice_eco``
-   * - ``ce_top_func.sdc``, ``ce_top_scan_shift.sdc``, and the same for
-       ``ce_slice``
-     - ``func``, ``scan_shift``
-     - the constraints that each level was signed off with, with the shared
-       file that a mode sources written in place
-     - ``constraints/LEVEL/MODE.sdc``
-   * - ``ce_slice_budgets.sdc``
+   * - ``ce_top_MODE_CORNER.sdc`` and ``ce_slice_MODE_CORNER.sdc``, such
+       as ``ce_top_func_SS.sdc``
+     - ``func`` and ``scan_shift``, each at SS, TT and FF
+     - the constraints that each level was signed off with, stand-alone
+       (below)
+     - ``constraints/LEVEL/MODE.sdc`` by ``scripts/handoff_sdc.py``
+   * - ``ce_slice_budgets_SS.sdc``, ``ce_slice_budgets_TT.sdc``,
+       ``ce_slice_budgets_FF.sdc``
      - ``func``
-     - the slice's clocks, its port delays and their reference registers,
-       below
+     - the slice's clocks and port delays alone, with the references of
+       ``ce_slice_func_CORNER.sdc``
      - ``constraints/ce_slice/func.sdc`` by ``scripts/handoff_budgets.tcl``
    * - ``ce_top_flat_timing.rpt``
      - ``func`` and ``scan_shift`` at SS and FF
@@ -86,11 +87,7 @@ slice copy drops the slices' port nets, whose wire inside the slice reaches
 SPEF with those nets joined in at the slice pins, which is what the flat
 measurements read (run flat-3). The Liberty views are written from the
 constraints without their driving cells, so the slow clock-to-output of the
-driving cell is not counted into every arc. The mode SDCs and the budgets
-count port delays from a register at the mean clock arrival, which
-``at_mean_arrival`` of the sign-off installation (``/opt/signoff/sdc.tcl``)
-picks in each mode and corner from the layout and its parasitics. You need
-that file to read them.
+driving cell is not counted into every arc.
 
 ``make handoff`` first makes the views of both tops (``make BLOCK=ce_top
 views`` and the ECO's make line of ``eco.mk`` with ``views``). The slices'
@@ -110,8 +107,49 @@ missing or empty, or when a source no longer matches its layout:
   finished, or records another DEF than the present one,
 * a mode SDC differs from the one that sign-off read, or a shared file that
   it sources differs from the one that the last layout stage read,
+* sign-off's timing table of a mode and corner is missing, or the reference
+  found for a stand-alone SDC is not the one in that table,
 * the flat-timing log names other netlists, or its summary is older than the
   netlists or sign-off's SPEF of either level.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port delay counts from the register whose clock arrival lies nearest
+the mean arrival of its clock over the level's own registers, the SRAMs and
+the slices left out (the reference). The project's constraints find that
+register with a helper of the sign-off installation, on the layout and its
+parasitics, so it can differ from corner to corner. The hand-off SDCs hold
+the result instead: there is one file for each mode and corner, and each
+port delay names its reference as ``-clock CLOCK -reference_pin [get_pins
+{PIN}]``. A file contains the mode's constraints with the shared file
+written in place, their comments and the reasons of the exceptions, and
+``set_propagated_clock [all_clocks]`` where the helper propagated the
+clocks. It needs nothing but your timer. Its header names the level, mode,
+corner, layout (with the MD5 of its DEF) and the sign-off run.
+
+``scripts/handoff_sdc.py`` finds each reference in an openroad session of
+the level's netlist, sign-off's SPEF of the corner and the project SDC with
+the helper, read as sign-off reads them, and fails unless the reference is
+the one in sign-off's timing table (``timing/MODE/CORNER/sta.tsv``). The
+session reads the layout's LEF, because the helper tells macros from
+registers by it. A plain sta session counts the slices' clock pins into the
+top's mean and picks another register.
+
+``make handoff`` then runs ``make handoff-sdc-check``. It reads each file in
+an sta session in which ``source`` fails and no command of the helper
+exists, and a session of the project SDC with the helper on the same
+netlist, SPEF and Liberty files. The worst setup and hold slack of the port
+paths to every endpoint must agree within 0.5 ps, and so must every such
+endpoint that sign-off's timing table lists with the same start point. Both
+sessions read the Liberty files that sign-off reads, the SEQ libraries from
+sign-off's own copies in its run folder. The check also compares the worst
+path between registers with sign-off's table, to show that the session
+times as sign-off does. ``make handoff-sdc-negative`` moves the AXI output
+delay of ``ce_top_func_SS.sdc`` from 300 to 320 ps and passes only if the
+check then fails.
+
+.. include:: handoff_references.rst
 
 Port budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,6 +237,62 @@ shift clocks, and the other ports keep these figures.
      - 540, 0
      - the ``clk`` edge, without clock latency
 
+Exceptions that the slice's views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's Liberty views are written from its layout constraints, and the
+writer leaves out every path exception given with ``-to``. Inside the slice
+the crossings between ``clk`` and ``ring_clk`` are bounded to 740 ps with
+clock latency ignored and have no hold check. Where a slice pin takes part in
+a crossing, its view arc is that of an ordinary path, with the slice's own
+clock insertion folded in (run liberty-1; the ECO'd views differ by at most
+0.6 ps). The bound on ``scan_en`` has no ``-to`` and is kept.
+
+.. list-table:: Slice pins on a crossing, views against the slice's bounds (ps, SS and FF)
+   :header-rows: 1
+
+   * - Pin
+     - Arc
+     - Slice's bound
+     - View
+     - Effect
+   * - ``ring_rst_n``
+     - setup to ``clk``
+     - pin to register 123.4 and 67.2, within 740 from the launching edge
+     - -135.3 and -88.7
+     - looser by 258.7 and 155.9
+   * - ``rst_n``
+     - setup to ``ring_clk``
+     - pin to register 169.1 and 102.8, within 740
+     - 93.4 and 57.6
+     - looser by 75.7 and 45.2
+   * - ``ring_wake``
+     - clock-to-output from ``ring_clk``
+     - register to pin 125.5 and 67.7, within 200
+     - 212.5 and 119.3 with your 5% derate
+     - tighter by 87.0 and 51.6
+   * - ``ring_rst_n``, ``rst_n``, ``scan_en``
+     - hold to the other clock
+     - no check
+     - 234.5 and 143.2, -33.7 and -18.8, 46.8 and 26.6
+     - tighter
+
+Your constraints bound the same crossings to 740 ps with clock latency
+ignored, so the two setup arcs let a late reset through. You must deliver
+``ring_rst_n`` to every slice pin within 616.6 ps (SS) and 672.8 ps (FF) of
+its launching ``ring_clk`` edge, and ``rst_n`` within 570.2 ps and 637.2 ps of
+its launching ``clk`` edge, clock latency ignored. The views alone accept
+875.3 and 828.7 ps, and 645.8 and 682.4 ps. Bound both pins at the slice pin,
+as the top's layout flow does for ``ring_rst_n`` (430 ps), or take them from
+flat timing, which times the whole path. The hold arcs need nothing, because
+your constraints exclude every path between ``clk`` and ``ring_clk`` from hold
+and hold ``scan_en`` in both modes. At SS ``ring_wake``'s arc leaves your core
+synchronizer 527.5 ps of the 740 ps bound, 12.5 ps less than the 540 ps output
+delay of the slice's budget. The same applies in ``scan_shift`` with
+``scan_core_clk`` and ``scan_ring_clk``. No exception was carried into the
+views or the budgets: each crossing port also reaches registers of its own
+clock, so a bound without ``-to`` would also bound those paths.
+
 Size-table bypass ECO
 ---------------------
 
@@ -206,7 +300,11 @@ The ECO changes the slice's internal logic beside the two size-table banks.
 It adds 238 cells and removes one (``u_size_table._05040_``), resizes and
 moves none, and changes no pin, port or outline (run eco-1). It is made
 once in ``ce_slice``, so all six instances take it. The top's layout is
-unchanged, because the ECO'd slice views needed no repair at the top.
+unchanged, because the ECO'd slice views needed no repair at the top, which
+``make eco-top-unchanged`` asserts by comparing the top stage's DEF and
+netlist with the frozen ones. The ECO'd top is signed off as that layout with
+the ECO'd slice's LEF, Liberty and GDS, like any other level, and has no
+frozen check of its own (``ce_top_eco`` in run clean-4).
 
 The table gives what the ECO changes in each view. It was found by comparing
 the built files of the two releases byte for byte with ``cmp``, and where
@@ -254,7 +352,8 @@ they differ, by the comparison named.
      - total capacitance of each of the 46,784 nets in the flow's
        extraction
    * - SDC of both levels, slice budgets
-     - unchanged
+     - the same constraints, with the layout and sign-off run of each
+       release in the header and the references that sign-off found on it
      - both releases take the same constraint files
    * - flat timing report
      - measured again on the ECO'd layouts
