@@ -90,6 +90,12 @@ not need: every input carries the budget that the specification asks for,
 the reference pins and the exceptions cost nothing measurable, and no
 constraint was changed.
 
+In run clean-4 the tops' audits ran with this time-out. Side by side, each
+beside the other top's run, the check ``sdc`` ended after 3,402 s at
+``ce_top`` and 3,690 s at ``ce_top_eco``, and after 3,830 s in the release
+run of ``ce_top_eco``, which ran at 4 cores beside the measurements. The last
+two are past the command's own 60 minutes, and all are inside 180.
+
 What was not run
 ----------------
 

@@ -3,7 +3,9 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is
 the layout flow's own at SS, with 5% derate and 22 ps of setup uncertainty,
-unless a record says otherwise. Hold is at the same corner.
+unless a record says otherwise. Hold is at the same corner. From clean-4 on,
+the record of each clean run gives the MD5 sums of the four final DEFs, as
+``make layout-sums`` prints them, so that two runs can be compared.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +284,35 @@ unless a record says otherwise. Hold is at the same corner.
      - 0
      - 0
      - 12,211 and 4,952 um2 of cells
+   * - `audit-1 <audit-1.rst>`_
+     - ce_top
+     - sign-off's sdc group alone, idle and beside whole runs: 2,740 and
+       3,322 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `liberty-1 <liberty-1.rst>`_
+     - ce_slice, views
+     - exceptions that the Liberty views lose, timed at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `flat-4 <flat-4.rst>`_
+     - both, flat
+     - parasitics check on a SPEF with one slice port net left out: fails
+       as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Open items
 ----------
