@@ -364,4 +364,5 @@ run or move a check to another one, change its row here too.
        stage changed nothing. A later slice change that makes the top need
        repair brings back a ``[frozen]`` table against the frozen top.
      - the whole sign-off of ``ce_top_eco`` and its ``--release`` run
-     - planned
+     - passed in clean-4: ``SIGNOFF PASS ce_top_eco`` whole (29 checks)
+       and under ``--release``

@@ -313,6 +313,16 @@ the record of each clean run gives the MD5 sums of the four final DEFs, as
      - 
      - 
      - 
+   * - `clean-4 <clean-4.rst>`_
+     - both, frozen and ECO'd
+     - make signoff from a clean checkout, exit 0: PASS at all four levels;
+       make release PASS at both ECO'd levels; make handoff passed
+     - +9.7 ps (top), +15.3 ps (ECO'd slice)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 12,211 and 4,952 um2 of cells
 
 Open items
 ----------
