@@ -21,7 +21,7 @@ $(filter-out $(firstword $(FLOW_GOALS)),$(FLOW_GOALS)): $(firstword $(FLOW_GOALS
 else
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BLOCK_DIR    := flow/$(BLOCK)
+BLOCK_DIR    ?= flow/$(BLOCK)
 
 # Sources
 RTL_DIRS_ce_slice := rtl/common rtl/slice
@@ -31,15 +31,22 @@ SDC_DIR   ?= constraints/$(BLOCK)
 FLOW_SDC  := $(SDC_DIR)/flow.sdc
 LAYOUT_SDC := $(wildcard $(SDC_DIR)/layout.sdc)
 
+# A speed grade has folders of its own for constraints and settings, whose
+# files read the level's own and change them, so the level's files are
+# inputs of the grade's stages too
+BASE_DIR  := $(if $(filter-out flow/$(BLOCK),$(BLOCK_DIR)),flow/$(BLOCK))
+BASE_SDC  := $(if $(filter-out constraints/$(BLOCK),$(SDC_DIR)),$(sort $(wildcard constraints/$(BLOCK)/*.sdc)))
+
 # Views of the hardened blocks that a level instantiates
 BLOCKS_ce_top := ce_slice
+BLOCK_BUILD_ce_slice ?= build/ce_slice
 VIEW_CORNERS  := SS TT FF
-BLOCK_VIEWS   := $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/views/$(block).lef \
-                   $(foreach corner,$(VIEW_CORNERS),build/$(block)/views/$(block)_$(corner).lib))
+BLOCK_VIEWS   := $(foreach block,$(BLOCKS_$(BLOCK)),$(BLOCK_BUILD_$(block))/views/$(block).lef \
+                   $(foreach corner,$(VIEW_CORNERS),$(BLOCK_BUILD_$(block))/views/$(block)_$(corner).lib))
 
 # Layout scripts read by every stage
 FLOW_COMMON := flow/lib/common.tcl
-SETUP       := $(BLOCK_DIR)/setup.tcl
+SETUP       := $(addsuffix /setup.tcl,$(BASE_DIR) $(BLOCK_DIR))
 
 # Sections of the block's settings that each stage reads
 SECTIONS_synth     := Kit Synthesis
@@ -59,7 +66,8 @@ FINAL_STAGE_ce_slice := 6_eco
 FINAL_STAGE_ce_top   := 6_eco
 FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
 
-export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC LAYOUT_SDC
+FLOW_DIR := $(BLOCK_DIR)
+export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC LAYOUT_SDC FLOW_DIR
 
 .PHONY: all synth floorplan place cts route final eco gds views equiv measure picture checks \
         ci-flow equiv-final clean-block FORCE
@@ -102,6 +110,7 @@ include eco.mk
 include tools/eco_sim.mk
 include handoff.mk
 include tools/equiv_eco.mk
+include grade.mk
 
 # Views of a hardened block come from that block's own make
 $(BLOCK_VIEWS):
@@ -110,19 +119,19 @@ $(BLOCK_VIEWS):
 
 # Layout stages
 VIEW_SOURCE ?= $(FINAL_STAGE)
-STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
-                          flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(PNR_HOOKS)
-STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_floorplan := $(BUILD)/1_synth.v $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) $(BLOCK_VIEWS) \
+                          flow/lib/floorplan.tcl flow/lib/scan.tcl $(addsuffix /floorplan.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
+STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/place.tcl flow/lib/scan.tcl $(PNR_HOOKS)
-STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
-                          flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(PNR_HOOKS)
-STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
+                          flow/lib/cts.tcl $(addsuffix /clock.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
+STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/route.tcl $(PNR_HOOKS)
-STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/final.tcl $(PNR_HOOKS)
-STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
-                          flow/lib/eco.tcl $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS)
-STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_COMMON) \
+STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
+                          flow/lib/eco.tcl $(addsuffix /eco.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
+STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/views.tcl $(PNR_HOOKS)
 
 $(foreach stage,floorplan place cts route final eco views,\
@@ -157,7 +166,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 KIT_GDS    := $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
 GDS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)) \
               $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(filter %.lef,$(BLOCK_VIEWS))
-GDS_LAYOUTS = $(KIT_GDS) $(foreach block,$(BLOCKS_$(BLOCK)),build/$(block)/$(FINAL_STAGE_$(block)).gds)
+GDS_LAYOUTS = $(KIT_GDS) $(foreach block,$(BLOCKS_$(BLOCK)),$(BLOCK_BUILD_$(block))/$(FINAL_STAGE_$(block)).gds)
 comma := ,
 empty :=
 space := $(empty) $(empty)

@@ -22,6 +22,16 @@ MEASURE_DIR  := build/measure_eco
 SLICE_LEF     = $(ECO_SLICE_LEF)
 DESIGN_XRESET_DIR := build/xreset_eco
 XRESET_FLAGS  = XRESET_TB_DIR=$(ECO_SOURCE)/tb/xreset XRESET_SLICE_BUILD=$(ECO_SLICE)
+else ifeq ($(SIGNOFF_DESIGN),grade)
+SLICE_LAYOUT  = $(GRADE_SLICE)/$(FINAL_STAGE_ce_slice)
+TOP_LAYOUT    = $(GRADE_TOP)/$(FINAL_STAGE_ce_top)
+SLICE_CONFIG := ce_slice_1450
+TOP_CONFIG   := ce_top_1450
+MEASURE_DIR  := build/measure_1450
+SLICE_LEF     = $(GRADE_SLICE)/views/ce_slice.lef
+TOP_SDC_DIR  := constraints/ce_top_1450
+DESIGN_XRESET_DIR := build/xreset_1450
+XRESET_FLAGS  = XRESET_TB_DIR=$(ECO_SOURCE)/tb/xreset XRESET_SLICE_BUILD=$(GRADE_SLICE) XRESET_TOP_BUILD=$(GRADE_TOP)
 else
 SLICE_LAYOUT  = build/ce_slice/$(or $(FINAL_STAGE_ce_slice),6_final)
 TOP_LAYOUT    = build/ce_top/$(or $(FINAL_STAGE_ce_top),6_final)
@@ -33,6 +43,8 @@ DESIGN_XRESET_DIR := build/xreset
 XRESET_FLAGS :=
 endif
 
+TOP_SDC_DIR ?= constraints/ce_top
+
 # The measurements read the parasitics of each level's sign-off run, so that
 # they and sign-off choose the port-budget reference on the same wires. The
 # kit has one set of extraction rules, so the slow corner's file serves all.
@@ -43,7 +55,7 @@ SLICE_SPEF   = $(SIGNOFF_DIR)/$(SLICE_CONFIG)/parasitics/SS.spef
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5
 STITCHED_SPEF = $(MEASURE_DIR)/parasitics/top_stitched_SS.spef
 LAYOUTS      = TOP_NETLIST=$(TOP_LAYOUT).v TOP_SPEF=$(STITCHED_SPEF) \
-                SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_SPEF)
+                SLICE_NETLIST=$(SLICE_LAYOUT).v SLICE_SPEF=$(SLICE_SPEF) TOP_SDC_DIR=$(TOP_SDC_DIR)
 
 # Steps of a sign-off run, in order: the builds, the sign-off command at
 # each level of the frozen and the ECO'd design, then the measurements of
@@ -117,7 +129,7 @@ signoff-build:
 # The sign-off command, whole, at each level, the slice first because the
 # top's check of its hardened blocks reads the slice's run. Each run writes
 # its main figures to runs/signoff.csv, which its record check then compares.
-signoff-ce_slice signoff-ce_top signoff-ce_slice_eco signoff-ce_top_eco: signoff-%:
+signoff-ce_slice signoff-ce_top signoff-ce_slice_eco signoff-ce_top_eco signoff-ce_slice_1450 signoff-ce_top_1450: signoff-%:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $* into $(SIGNOFF_DIR)/$*, log $(SIGNOFF_DIR)/$*.log"
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
@@ -217,7 +229,7 @@ ir-sum:
 
 # Idle against full-load standard-cell power, from a simulation of the workload
 idle-power: stitch-spef
-	@python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
+	@TOP_SDC_DIR=$(TOP_SDC_DIR) python3 scripts/idle_power.py --out $(MEASURE_DIR)/idle_power --threads $(MEASURE_THREADS) --timer $(TIMER) \
 	  --design designs/$(TOP_CONFIG).json --config signoff/$(TOP_CONFIG).toml \
 	  --top-netlist $(TOP_LAYOUT).v --top-spef $(STITCHED_SPEF) \
 	  --slice-netlist $(SLICE_LAYOUT).v --slice-spef $(SLICE_SPEF)

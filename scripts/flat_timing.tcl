@@ -16,7 +16,7 @@ set report_dir [setting REPORT_DIR build/measure/flat_timing]
 set path_count [setting PATH_COUNT 20]
 set passes [setting PASSES 1]
 set slice_count 6
-set sdc constraints/ce_top/$mode.sdc
+set sdc [setting TOP_SDC_DIR constraints/ce_top]/$mode.sdc
 set name ${mode}_$corner
 set tag [expr {[info exists ::flat_tag] ? $::flat_tag : "flat_timing"}]
 

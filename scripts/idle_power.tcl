@@ -56,7 +56,7 @@ read_spef -reduce $top_spef
 # the tree, which spares the search for their reference pin.
 set ::clock_tree_built 0
 sta::redirect_string_begin
-set status [catch {read_sdc constraints/ce_top/func.sdc} error]
+set status [catch {read_sdc [setting TOP_SDC_DIR constraints/ce_top]/func.sdc} error]
 set messages [sta::redirect_string_end]
 if {$status} {
   puts -nonewline $messages

@@ -1,7 +1,11 @@
 # Slice constraints, layout and functional mode
 
+# The core period in ps, 740 for release 1.0.1. A speed grade's constraints
+# set core_period before they read this file.
+if {![info exists core_period]} { set core_period 740 }
+
 # Clocks
-create_clock -name clk -period 740 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -127,8 +131,8 @@ if {![info exists scan_enable_held]} {
 }
 
 # Ring wake, captured at the top by a core synchronizer. The output delay on
-# clk leaves the slice 200 ps of the 740 ps crossing bound below.
-set_output_delay -clock clk -max 540 [get_ports ring_wake]
+# clk leaves the slice 200 ps of the one-period crossing bound below.
+set_output_delay -clock clk -max [expr {$core_period - 200}] [get_ports ring_wake]
 set_output_delay -clock clk -min 0 [get_ports ring_wake]
 
 # Crossings between clk and ring_clk
@@ -139,10 +143,10 @@ set_output_delay -clock clk -min 0 [get_ports ring_wake]
 # to capture, and has no hold check.
 
 # Ring to core, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Ring to core, no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Core to ring, no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,9 @@
 # Slice constraints, scan shift
 
+# The core period in ps, 740 for release 1.0.1. A speed grade's constraints
+# set core_period before they read this file.
+if {![info exists core_period]} { set core_period 740 }
+
 # Mode
 # The scan enable is high for the whole shift: every flop takes its scan input
 # and every clock gate is open.
@@ -100,7 +104,7 @@ set_input_delay {*}$ring -max 300 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # Ring wake, captured at the top by a synchronizer on the core tree
-set_output_delay -clock scan_core_clk -max 540 [get_ports ring_wake]
+set_output_delay -clock scan_core_clk -max [expr {$core_period - 200}] [get_ports ring_wake]
 set_output_delay -clock scan_core_clk -min 0 [get_ports ring_wake]
 
 # Crossings between the two shift trees
@@ -110,10 +114,10 @@ set_output_delay -clock scan_core_clk -min 0 [get_ports ring_wake]
 # the functional bound of one core period and no hold check.
 
 # Ring tree to core tree, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
 # Ring tree to core tree, no hold check on a crossing
 set_false_path -hold -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
 # Core tree to ring tree, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]
 # Core tree to ring tree, no hold check on a crossing
 set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]

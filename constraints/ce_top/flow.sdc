@@ -1,7 +1,11 @@
 # Engine top constraints, layout and functional mode
 
+# The core period in ps, 740 for release 1.0.1. A speed grade's constraints
+# set core_period before they read this file.
+if {![info exists core_period]} { set core_period 740 }
+
 # Clocks
-create_clock -name clk -period 740 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -139,7 +143,7 @@ if {![info exists scan_enable_held]} {
 # every path from them is bounded to one core period with no hold check.
 
 # Port resets, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Port resets, no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -151,10 +155,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # to capture, and has no hold check.
 
 # Ring to core, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Ring to core, no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Core to ring, no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,9 @@
 # Engine top constraints, scan shift
 
+# The core period in ps, 740 for release 1.0.1. A speed grade's constraints
+# set core_period before they read this file.
+if {![info exists core_period]} { set core_period 740 }
+
 # Mode
 # test_mode is high for scan, so both root muxes pass scan_clk.
 set_case_analysis 1 [get_ports test_mode]
@@ -129,7 +133,7 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # every path from them is bounded to one core period with no hold check.
 
 # Port resets, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Port resets, no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -140,10 +144,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # the functional bound of one core period and no hold check.
 
 # Ring tree to core tree, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
 # Ring tree to core tree, no hold check on a crossing
 set_false_path -hold -from [get_clocks scan_ring_clk] -to [get_clocks scan_core_clk]
 # Core tree to ring tree, one core period
-set_max_delay 740 -ignore_clock_latency -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]
 # Core tree to ring tree, no hold check on a crossing
 set_false_path -hold -from [get_clocks scan_core_clk] -to [get_clocks scan_ring_clk]

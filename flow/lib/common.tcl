@@ -4,6 +4,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set block_name $::env(BLOCK)
 set build_dir $::env(BUILD)
 
+# Folder of the level's settings, floorplan and clock files. A speed grade
+# names its own, whose files read the level's and then change them.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow/$block_name"}]
+
 # Kit views
 proc kit_tech_lef {} {
   return $::platform_dir/lef/asap7_tech_1x_201209.lef
@@ -104,7 +108,7 @@ proc read_constraints {{sdc ""}} {
 
   # The constraints run in the global namespace and may reuse a setting's
   # name, so the block's settings are read again behind them
-  source flow/$::block_name/setup.tcl
+  source $::flow_dir/setup.tcl
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
 }

@@ -1,7 +1,7 @@
 # Clock tree stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 set_thread_count $::env(THREADS)
 
 open_stage 3_place [repair_corners]
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins off the tree"
 
-source flow/$block_name/clock.tcl
+source $flow_dir/clock.tcl
 
 # Hang each SRAM on a buffer of its own, driven by the leaf buffer of the
 # register tree nearest to its clock pin, since its clock pin loads a leaf

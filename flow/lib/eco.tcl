@@ -1,8 +1,8 @@
 # ECO stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
-source flow/$block_name/eco.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/eco.tcl
 set_thread_count $::env(THREADS)
 
 open_stage 6_final [repair_corners]

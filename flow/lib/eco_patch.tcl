@@ -1,8 +1,8 @@
 # Bypass ECO stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
-source flow/$block_name/eco_patch.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/eco_patch.tcl
 set_thread_count $::env(THREADS)
 
 set stage $::env(STAGE)

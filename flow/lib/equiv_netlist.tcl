@@ -1,7 +1,7 @@
 # Netlist of a layout stage for the equivalence check
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 set_thread_count $::env(THREADS)
 
 open_stage $::env(EQUIV_STAGE) SS

@@ -1,7 +1,7 @@
 # Final stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 set_thread_count $::env(THREADS)
 
 open_stage 5_route [repair_corners]

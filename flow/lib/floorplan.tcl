@@ -1,7 +1,7 @@
 # Floorplan stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 source flow/lib/scan.tcl
 set_thread_count $::env(THREADS)
 
@@ -12,7 +12,7 @@ link_design $block_name
 read_constraints
 
 # Outline, macros, pins, taps and grid
-source flow/$block_name/floorplan.tcl
+source $flow_dir/floorplan.tcl
 
 # Swap in scan flops before placement, so that it sees their size
 swap_scan_flops

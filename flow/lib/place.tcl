@@ -1,7 +1,7 @@
 # Placement stage
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 source flow/lib/scan.tcl
 set_thread_count $::env(THREADS)
 

@@ -1,7 +1,7 @@
 # Views of a block for the level above
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 set_thread_count $::env(THREADS)
 
 set part $::env(VIEW_PART)
@@ -18,19 +18,28 @@ if {$part eq "lef"} {
 }
 
 # Copy the constraints without the driving cells, which name the slow
-# library and would count the clock port's driver into every arc of the model
-set sdc $views_dir/$block_name.nodrive.sdc
-set input [open $::env(FLOW_SDC)]
-set output [open $sdc w]
-set dropped 0
-foreach line [split [read $input] "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    incr dropped
-    continue
+# library and would count the clock port's driver into every arc of the model.
+# A file that the constraints source beside themselves is copied in its place.
+proc copy_without_drivers {file output} {
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr dropped
+    } elseif {[regexp {^\s*source \[file join \[file dirname \[info script\]\] ([^\]]+)\]\s*$} $line -> parts]} {
+      incr dropped [copy_without_drivers [file join [file dirname $file] {*}$parts] $output]
+    } else {
+      puts $output $line
+    }
   }
-  puts $output $line
+  return $dropped
 }
-close $input
+
+set sdc $views_dir/$block_name.nodrive.sdc
+set output [open $sdc w]
+set dropped [copy_without_drivers $::env(FLOW_SDC) $output]
 close $output
 if {$dropped == 0} {
   error "views: $::env(FLOW_SDC) has no set_driving_cell line to leave out"

@@ -1,0 +1,3 @@
+# ce_slice floorplan at 1.45 GHz
+
+source flow/ce_slice/floorplan.tcl

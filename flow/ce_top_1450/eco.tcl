@@ -1,0 +1,3 @@
+# ce_top ECO settings at 1.45 GHz
+
+source flow/ce_top/eco.tcl

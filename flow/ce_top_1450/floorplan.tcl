@@ -1,0 +1,3 @@
+# ce_top floorplan at 1.45 GHz
+
+source flow/ce_top/floorplan.tcl
