@@ -1,7 +1,7 @@
 # Gate-to-gate equivalence job for eqcheck, written by gatesyn
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 
 set eq_dir $::env(EQ_DIR)
 set input_dir $eq_dir/in

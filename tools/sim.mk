@@ -56,6 +56,7 @@ XRESET_SEED   ?= 1
 XRESET_STAGE  ?= 1_synth
 XRESET_TB_DIR ?= tb/xreset
 XRESET_SLICE_BUILD ?= build/ce_slice
+XRESET_TOP_BUILD ?= build/ce_top
 XRESET_RUNS   := $(addprefix reset-x-,$(XRESET_LEVELS)) $(addprefix reset-x-gates-,$(XRESET_LEVELS))
 
 .PHONY: reset-x $(XRESET_RUNS)
@@ -79,7 +80,7 @@ $(addprefix reset-x-gates-,$(XRESET_LEVELS)): reset-x-gates-%:
 	@mkdir -p $(XRESET_DIR)/gates-$*
 	@echo "reset-x: $* netlists of $(XRESET_STAGE), seed $(XRESET_SEED)"
 	@python3 scripts/gate_netlist.py --work $(XRESET_DIR)/gates-$* ce_slice=$(XRESET_SLICE_BUILD)/$(XRESET_STAGE).v \
-	  $(if $(filter ce_top,$*),ce_top=build/ce_top/$(XRESET_STAGE).v)
+	  $(if $(filter ce_top,$*),ce_top=$(XRESET_TOP_BUILD)/$(XRESET_STAGE).v)
 	@$(RUN_TIMED) $(XRESET_DIR)/gates-$*/sim.time $(SIM) sim -F $(XRESET_TB_DIR)/$*_xreset_gates.f \
 	  -f $(XRESET_DIR)/gates-$*/files.f --top $*_xreset_tb --seed $(XRESET_SEED) --timescale 1ps/1ps \
 	  --threads 2 --build-threads 2 --cache $(XRESET_DIR)/gates-$*/cache > $(XRESET_DIR)/gates-$*/sim.log 2>&1 \

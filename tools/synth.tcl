@@ -1,7 +1,7 @@
 # Synthesis with gatesyn
 
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 
 set synth_dir $build_dir/synth
 file mkdir $synth_dir
@@ -35,8 +35,9 @@ set_design_rules -same_polarity
 # Gate clocks with the kit's ICG
 set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
 
-# Constraints may source the sign-off helper
-read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
+# Constraints may source the sign-off helper, and a speed grade's the
+# level's own constraints
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(FLOW_SDC)
 
 synthesize -stages $synth_dir/stages
 write_hints $synth_dir/hints

@@ -20,7 +20,7 @@ RUN_TIMED = /usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o
 export HOOK_DIR
 
 # Synthesis, with the slow view of each hardened block as a library cell
-SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON) $(filter %_SS.lib,$(BLOCK_VIEWS))
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(BASE_SDC) $(SYNTH_SCRIPT) $(FLOW_COMMON) $(filter %_SS.lib,$(BLOCK_VIEWS))
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_VERSION)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
