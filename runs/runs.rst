@@ -324,6 +324,17 @@ the record of each clean run gives the MD5 sums of the four final DEFs, as
      - 0
      - 12,211 and 4,952 um2 of cells
 
+   * - `grade-1 <grade-1.rst>`_
+     - ce_slice and ce_top at 690 ps
+     - reading of release 1.0.1's layouts at the grade's period, timed as
+       sign-off times them
+     - -40.3 ps (top), -34.7 ps (slice)
+     - -32,924 ps (top), -3,949 ps (slice)
+     - +8.1 ps (top), +8.5 ps (slice)
+     - 
+     - 
+     - 
+
 Open items
 ----------
 
