@@ -889,3 +889,128 @@ limits of the frozen release: function, equivalence, crossings, timing in
 both modes at SS and FF, layout, DRC and LVS, and the ``[frozen]`` check
 against the frozen routed DEF. The project's own scripts then repeat their
 measurements on it.
+
+1.45 GHz speed grade
+--------------------
+
+The grade is the same part at a core period of 0.690 ns (1.45 GHz), a
+drop-in for release 1.0.1 in the same chip floorplan. It has release
+1.0.1's function, the size-table bypass included, built from the patched RTL
+rather than as an ECO. Its SRAMs, slice outline, pins and pin order, top
+outline, slice places, channels, spine and port positions are release
+1.0.1's, and so is every target but the core period. Six slices at one line
+per two cycles then move 6 x 64 B / 0.690 ns = 556.5 GB/s each way. The
+levels are ``ce_slice_1450`` and ``ce_top_1450``.
+
+The grade is a new implementation. Its constraints are release 1.0.1's read
+with ``core_period`` at 690 ps, so every port budget keeps its picoseconds.
+Only the slice's ``ring_wake`` budget follows the period, at the period less
+the 200 ps that the top's synchronizer keeps. What may change is synthesis,
+the clock trees, placement, repair and the choice of Vt. The RTL, its cycle
+counts, the floorplans' fixed parts and the constraints' budgets may not.
+
+Cycle at 0.690 ns
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Core cycle at SS, 0.63 V, 100 C, 0.690 ns
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 690
+   * - setup uncertainty
+     - -22
+   * - 5% derate on the data path
+     - -34
+   * - flip-flop clock-to-output and setup (estimate)
+     - -80
+   * - left for logic and wire
+     - about 550, some 18 gates
+
+The slice's register paths had 15 ps to spare at 0.740 ns, so the 50 ps that
+the grade takes must come from the implementation. Run grade-1 timed release
+1.0.1's layouts at 0.690 ns and found three kinds of failing path:
+
+- Port paths at the top, which count from the mean clock arrival of the
+  top's registers and get no common-path credit. About 780 ps of clock
+  insertion at SS puts 60 ps of derate on each AXI path and 73 ps on each
+  descriptor and completion path. The descriptor inputs' window between
+  setup at SS and hold at FF is then below zero, so no data-path change can
+  close them.
+- Port paths in the slice, above all ``axi_wready``, which arrives 380 ps
+  into the cycle and drives the enables of 166 clock gates in the AXI port
+  logic.
+- Register paths at both levels that miss by 3 to 40 ps, with logic of about
+  600 ps and, on some, hold buffers that hold at FF does not need.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+Every picosecond of insertion delay costs a tenth of itself on every port
+path at SS, because the timer takes no credit between the reference register
+and the port register. The grade's top therefore builds its core tree for
+the least insertion at the slices' AXI registers, with every other sink
+balanced to that arrival.
+
+- The trunk runs from the root mux at the west end along the spine, one
+  strong buffer (``BUFx24``) per slice on the upper metal, to a tap above
+  each slice's clock pin. In release 1.0.1 the tree builder made one deep
+  tree over the whole spine, and the slice gates were about 11 buffers from
+  the root. Along a chain the far tap is about six buffers away.
+- Each tap drives its slice gate, its spine segment gate and the top's
+  sinks nearest to it. The trees behind the inferred and segment gates are
+  built first, as in release 1.0.1, so that the tap's tree balances against
+  them.
+- The near taps are delayed so that every slice's clock pin, and with it
+  every slice's AXI registers, sees one arrival at each corner (review S1).
+  The top's own registers, the descriptor and completion port stages among
+  them, are balanced to that arrival, which makes it the reference of the
+  port budgets.
+- The slice's own tree adds its insertion behind the pin, so the slice's
+  tree is made shallower too (below).
+
+The aim is at most 550 ps from the ``clk`` port to the slices' AXI registers
+at SS, against about 780 ps in release 1.0.1. That gives back some 23 ps of
+derate on each port path at SS, and about 15 ps of the descriptor window at
+FF.
+
+Hold repair with setup room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF does not depend on the period, and release 1.0.1 met it everywhere
+by 8 ps or more (run grade-1). Its hold repair put buffers on many AXI
+inputs whose hold at FF had 30 ps or more to spare, because the last repair
+took buffers off only paths that missed setup. The grade's last repair takes
+hold buffers off every path within its setup margin and puts back only what
+hold at FF needs, in SLVT where the window is narrow, since an SLVT delay
+cell grows less from FF to SS. Each port keeps a buffer of its own: a repair
+that rebuffers a port net puts the port buffer back behind it.
+
+Slice
+~~~~~
+
+The slice keeps its floorplan, its SRAM places and its pins.
+
+- Its tree starts from a ``BUFx24`` root with ``BUFx16f`` buffers and
+  clusters of 30 registers, for less insertion than release 1.0.1's
+  ``BUFx12`` tree with clusters of 20.
+- ``axi_wready`` and the other AXI handshake inputs keep their 380 ps
+  budget, and the registers that they enable keep their clock gates. A gate
+  needs about 52 ps of setup on its enable at SS against 21 ps for a
+  flip-flop, but a try that took every gate of the AXI port logic away left
+  1,170 skid-buffer registers 37 ps short of hold at the layout's own
+  timing, because ``axi_wready`` then reached their multiplexers directly
+  and the hold repair could not delay one branch of its net. These paths
+  close on the shallower tree, on the repairs' setup margin and on SLVT.
+- The select-and-place loop (``encode_select``) feeds itself in one cycle
+  and cannot be pipelined. It is placed by timing like the rest, and each of
+  the grade's slice runs reports its worst slack, so that its margin is
+  measured rather than assumed.
+- SLVT stays under the 25% cap at each level. The repairs choose SLVT where
+  a path needs it, and the flow swaps SLVT back to LVT by slack above 23%.
+
+If a class of paths still misses after three well-founded attempts, an RTL
+change that its report calls for may be applied to a copy for the grade, as
+the ECO was, keeping the specification's cycle counts and the locked bench,
+with a row in the review table. ``rtl/`` does not change.
