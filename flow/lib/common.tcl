@@ -121,6 +121,13 @@ proc set_layers {} {
 proc open_stage {name corners} {
   read_kit $corners
   read_db $::build_dir/$name.odb
+
+  # Setup repair takes out port buffers like any other buffer unless told
+  # not to, and each stage is a session of its own. Placement sets it itself
+  # once it has buffered the ports.
+  if {[info exists ::keep_port_buffers] && $::keep_port_buffers && $name ne "2_floorplan"} {
+    set_opt_config -keep_port_buffers 1
+  }
 }
 
 proc stage_hook {name} {
@@ -136,6 +143,33 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   write_verilog $::build_dir/$name.v
+}
+
+# Put a port buffer back on each input port whose net reaches logic, which
+# setup repair's rebuffering can leave behind, where the settings keep port
+# buffers
+proc mend_port_buffers {} {
+  if {![info exists ::keep_port_buffers] || !$::keep_port_buffers} { return 0 }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set mended 0
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} { continue }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} { continue }
+    set logic 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+      if {$lib_cell eq "" || ![get_property $lib_cell is_buffer]} { incr logic }
+    }
+    if {$logic == 0} { continue }
+    insert_buffer -net $net -buffer_cell $::port_buffer -buffer_name port_buffer
+    incr mended
+  }
+  puts "mend_port_buffers: $mended input ports given a buffer again"
+  return $mended
 }
 
 # Stage checks

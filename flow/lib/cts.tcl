@@ -111,6 +111,7 @@ repair_timing -hold -hold_margin $cts_hold_margin
 # behind them and hold once more behind that
 repair_design
 repair_timing -hold -hold_margin $cts_hold_margin
+mend_port_buffers
 hold_slvt_share
 detailed_placement
 

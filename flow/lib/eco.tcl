@@ -69,6 +69,63 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco: round %d ends with setup %.1f ps and hold %.1f ps" $round \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+mend_port_buffers
+
+# Hold repair can leave endpoints whose short paths share nets with paths
+# that miss setup, since it delays whole nets. Where a level asks for it, a
+# delay cell goes in front of the input pin on the endpoint's hold path that
+# has the most setup slack: the largest cell that the missing hold calls for
+# and that leaves that pin's setup met, else a smaller one, else none.
+proc mend_hold_at_endpoints {margin cells} {
+  set mended 0
+  set left 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+    set missing [expr {$margin - [get_property $path slack]}]
+    set best ""
+    set best_setup -1e30
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} { continue }
+      set setup [get_property $pin slack_max]
+      if {$setup > $best_setup} {
+        set best $pin
+        set best_setup $setup
+      }
+    }
+    if {$best eq ""} {
+      incr left
+      continue
+    }
+    set tries {}
+    foreach {cell reach} $cells {
+      set tries [linsert $tries 0 $cell]
+      if {$missing <= $reach} { break }
+    }
+    set placed 0
+    foreach cell $tries {
+      set buffer [insert_buffer -load_pins [list $best] -buffer_cell $cell -buffer_name hold_mend -net_name hold_mend]
+      if {[get_property $best slack_max] >= 0} {
+        set placed 1
+        break
+      }
+      if {[catch {get_full_name $buffer} name]} { set name [$buffer getName] }
+      if {$name eq ""} { error "eco: a delay cell in front of [get_full_name $best] has no name" }
+      remove_buffers $name
+    }
+    if {$placed} { incr mended } else { incr left }
+  }
+  puts "eco: $mended delay cells put on hold paths short of hold, $left left without setup to pay"
+  return $mended
+}
+
+if {[info exists eco_hold_mend_cells]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {[mend_hold_at_endpoints $eco_hold_margin $eco_hold_mend_cells] == 0} { break }
+  }
+  puts [format "eco: after the delay cells setup %.1f ps and hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # Legalize with every unchanged cell held, so that only new and resized
 # cells move
 set held {}

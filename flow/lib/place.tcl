@@ -43,6 +43,7 @@ stage_hook detailed_place
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 hold_slvt_share
+mend_port_buffers
 detailed_placement
 optimize_mirroring
 

@@ -22,6 +22,7 @@ repair_timing -hold -hold_margin $route_hold_margin
 # behind them and hold once more behind that
 repair_design
 repair_timing -hold -hold_margin $route_hold_margin
+mend_port_buffers
 detailed_placement
 global_route -end_incremental
 stage_hook global_route
