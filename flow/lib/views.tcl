@@ -50,7 +50,13 @@ open_stage $source_stage $part
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/$source_stage.spef
+# A placed block's views, which continuous integration gives the top's
+# placement, take the placement's wire estimates
+if {$source_stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $build_dir/$source_stage.spef
+}
 set cell_lib $views_dir/${block_name}_$part.lib
 write_timing_model -library_name ${block_name}_$part $cell_lib
 puts "views: wrote $cell_lib from $source_stage at $part"
