@@ -72,3 +72,39 @@ grade-measure:
 # Release runs of both levels against the record that grade-signoff wrote
 grade-release:
 	@$(MAKE) --no-print-directory release RELEASE_CONFIGS="ce_slice_1450 ce_top_1450"
+
+# Hand-off views of the grade
+#
+# The same files as a release of make handoff, from the grade's layouts,
+# views, sign-off runs, constraints and flat timing, in a folder of their own
+# and with a reference table of their own. The top's views are made here,
+# the slice's come with its layout.
+GRADE_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+GRADE_FLAT_DIR    ?= build/measure_1450/flat_timing
+GRADE_REFERENCES  ?= doc/handoff_references_1450.rst
+
+HANDOFF_SDC_grade := --top $(GRADE_TOP)/$(FINAL_STAGE_ce_top) --slice $(GRADE_SLICE)/$(FINAL_STAGE_ce_slice) \
+                     --slice-views $(GRADE_SLICE)/views \
+                     --top-signoff $(GRADE_SIGNOFF_DIR)/ce_top_1450 --slice-signoff $(GRADE_SIGNOFF_DIR)/ce_slice_1450 \
+                     --top-constraints constraints/ce_top_1450 --slice-constraints constraints/ce_slice_1450 \
+                     --top-settings flow/ce_top_1450 --slice-settings flow/ce_slice_1450
+HANDOFF_grade     := $(HANDOFF_SDC_grade) --top-views $(GRADE_TOP)/views --flat $(GRADE_FLAT_DIR)
+
+.PHONY: grade-handoff grade-handoff-negative
+
+grade-handoff:
+	@status=0; \
+	echo "grade-handoff: views of the grade's top"; \
+	$(GRADE_TOP_MAKE) views || status=1; \
+	$(call handoff_collect,grade) || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_RELEASES=grade || status=1; \
+	if [ $$status != 0 ]; then echo "grade-handoff: FAILED"; exit 1; fi; \
+	python3 scripts/handoff_sdc.py table --release grade=$(HANDOFF_DIR)/grade --out $(GRADE_REFERENCES) \
+	  --goal "make grade-handoff" --caption "Reference pins of the 1.45 GHz grade's hand-off SDCs" || exit 1; \
+	echo "grade-handoff: the grade's views in $(HANDOFF_DIR)/grade"
+
+# The stand-alone SDC check on a changed copy of the grade's top SDC, which
+# must fail
+grade-handoff-negative:
+	@$(MAKE) --no-print-directory handoff-sdc-negative HANDOFF_NEGATIVE_RELEASE=grade \
+	  HANDOFF_NEGATIVE_DIR=$(HANDOFF_DIR)/negative_grade

@@ -48,18 +48,19 @@ handoff-sdc-check:
 
 # The check on a copy of one stand-alone SDC with one port budget changed,
 # which must fail
+HANDOFF_NEGATIVE_RELEASE ?= frozen
 HANDOFF_NEGATIVE_FILE := ce_top_func_SS.sdc
-HANDOFF_NEGATIVE_DIR  := $(HANDOFF_DIR)/negative
+HANDOFF_NEGATIVE_DIR  ?= $(HANDOFF_DIR)/negative
 handoff-sdc-negative:
 	@rm -rf $(HANDOFF_NEGATIVE_DIR); mkdir -p $(HANDOFF_NEGATIVE_DIR)
-	@source=$(HANDOFF_DIR)/frozen/$(HANDOFF_NEGATIVE_FILE); copy=$(HANDOFF_NEGATIVE_DIR)/$(HANDOFF_NEGATIVE_FILE); \
-	if [ ! -f $$source ]; then echo "handoff-sdc-negative: $$source is missing, make handoff writes it"; exit 1; fi; \
+	@source=$(HANDOFF_DIR)/$(HANDOFF_NEGATIVE_RELEASE)/$(HANDOFF_NEGATIVE_FILE); copy=$(HANDOFF_NEGATIVE_DIR)/$(HANDOFF_NEGATIVE_FILE); \
+	if [ ! -f $$source ]; then echo "handoff-sdc-negative: $$source is missing, the release's hand-off goal writes it"; exit 1; fi; \
 	sed 's/^\(set_output_delay -clock clk -reference_pin .* -max \)300 \$$axi_outputs$$/\1320 $$axi_outputs/' $$source > $$copy; \
 	changed=$$(diff $$source $$copy | grep -c '^>'); \
 	if [ "$$changed" != 1 ]; then echo "handoff-sdc-negative: $$changed lines changed in $$copy, where one was meant"; exit 1; fi; \
 	echo "handoff-sdc-negative: $$copy takes the AXI outputs' output delay at 320 ps instead of 300 ps"; \
 	log=$(HANDOFF_NEGATIVE_DIR)/check.log; \
-	$(call handoff_sdc_check,frozen,$(HANDOFF_NEGATIVE_DIR),$(HANDOFF_NEGATIVE_DIR)/sessions) \
+	$(call handoff_sdc_check,$(HANDOFF_NEGATIVE_RELEASE),$(HANDOFF_NEGATIVE_DIR),$(HANDOFF_NEGATIVE_DIR)/sessions) \
 	  --only $(HANDOFF_NEGATIVE_FILE) > $$log 2>&1; status=$$?; \
 	grep '^handoff_sdc:' $$log; \
 	if [ $$status = 0 ]; then echo "handoff-sdc-negative: the check passed on the changed budget"; exit 1; fi; \

@@ -363,6 +363,78 @@ Sign-off's SPEF files of the ECO'd levels were not compared with the frozen
 ones. They differ at least in their date line, so compare them net by net as
 for the top.
 
+1.45 GHz grade
+--------------
+
+The 1.45 GHz grade is release 1.0.1, the ECO'd design, laid out again for a
+core clock period of 690 ps instead of 740 ps. The RTL and its cycle
+behaviour are those of release 1.0.1, and so are the corners, the on-chip
+variation, the clock uncertainty, the 5.0 ns ring clock and the 10.0 ns
+shift clock. Sign-off names its two levels ``ce_slice_1450`` and
+``ce_top_1450``.
+
+``make grade-handoff`` collects the grade's views into
+``build/handoff/grade``, with the file names and checks of a release of
+``make handoff`` (Hand-off views, above). ``make handoff`` does not collect
+the grade.
+
+.. list-table:: Sources of the grade's views
+   :header-rows: 1
+
+   * - Files
+     - Taken from
+   * - ``ce_top.gds``, ``ce_top.v``, ``ce_slice.gds``, ``ce_slice.v``
+     - ``build/ce_top_1450/6_eco.*``, ``build/ce_slice_1450/6_eco.*``
+   * - LEF and Liberty of both levels
+     - ``views/`` of each level's build folder. The top's views are made by
+       ``make grade-handoff``.
+   * - SPEF of both levels
+     - ``build/signoff/ce_top_1450/parasitics/``,
+       ``build/signoff/ce_slice_1450/parasitics/``
+   * - stand-alone SDCs and the slice's budgets
+     - ``constraints/ce_top_1450/MODE.sdc`` and
+       ``constraints/ce_slice_1450/MODE.sdc``
+   * - ``ce_top_flat_timing.rpt``
+     - ``build/measure_1450/flat_timing``
+
+The grade's constraints set the core period to 690 ps and then read the
+constraints of release 1.0.1, so a stand-alone SDC of the grade holds both,
+with ``set core_period 690`` at its head. ``make grade-handoff`` checks them
+against sign-off's constraints with ``make handoff-sdc-check
+HANDOFF_RELEASES=grade``, and ``make grade-handoff-negative`` shows that
+check failing on a copy of the grade's ``ce_top_func_SS.sdc`` with the AXI
+output delay moved from 300 to 320 ps.
+
+The grade's views carry the same level, library and cell names as those of
+release 1.0.1 (``ce_top``, ``ce_slice``, ``ce_slice_SS`` and so on). Keep the
+two sets in separate folders and libraries, because a timer cannot tell them
+apart by name.
+
+The grade is meant to drop into the floorplan of release 1.0.1. Its pins and
+pin order at both levels, the outlines of the slice and the top, the places
+of the six slices and the position of every port must equal those of
+release 1.0.1.
+
+The port budgets are unchanged in picoseconds, at both levels and in both
+modes (Port budgets, and Port budgets of the slice). They take a larger
+share of the shorter period. Two kinds of bound follow the period instead:
+
+* every crossing between ``clk`` and ``ring_clk`` (in ``scan_shift``
+  between the two shift clocks), and the port resets of the top, are
+  bounded to one core period, 690 ps,
+* the slice's ``ring_wake`` output delay is the period less 200 ps, 490 ps
+  instead of 540 ps, so the slice keeps its 200 ps.
+
+The clock arrival at the AXI port registers and the reference register of
+each mode and corner are those of the grade's own layouts. The figures given
+for release 1.0.1 in Clock arrival at the AXI ports, in Exceptions that the
+slice's views leave out and in the reference table do not apply to the grade.
+``make grade-handoff`` writes the grade's reference table into
+``doc/handoff_references_1450.rst``, generated from its stand-alone SDCs.
+``scripts/handoff_clock_table.py`` prints the grade's clock arrival table
+from ``build/measure_1450/boundary_clock``, which ``make grade-measure``
+writes.
+
 AXI pin order
 -------------
 

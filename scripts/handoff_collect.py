@@ -14,8 +14,6 @@ import handoff_sdc
 
 LEVELS = ("ce_top", "ce_slice")
 CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
-BUDGET_SOURCE = "constraints/ce_slice/func.sdc"
-INLINE_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
 
 sums = {}
 
@@ -188,7 +186,9 @@ class Release:
 
     def sdc_level(self, name):
         layout, _, signoff = self.level(name)
-        return handoff_sdc.Level(name, layout, signoff, self.args.slice_views if name == "ce_top" else None)
+        part = name.split("_")[1]
+        return handoff_sdc.Level(name, layout, signoff, self.args.slice_views if name == "ce_top" else None,
+                                 getattr(self.args, f"{part}_constraints"), getattr(self.args, f"{part}_settings"))
 
     # Stand-alone constraints of each mode and corner, from the constraints
     # that sign-off and the layout read and the references that sign-off found
@@ -202,8 +202,9 @@ class Release:
                 inputs = json.load(handle).get("inputs", {})
         stamp = os.path.join(build, "stamps", stage.split("_", 1)[1])
         layout_sums = stamp_sums(stamp)[1] if os.path.isfile(stamp) else {}
+        level = self.sdc_level(name)
         for mode in self.args.modes:
-            sdc = f"constraints/{name}/{mode}.sdc"
+            sdc = level.sdc(mode)
             if not self.present(sdc, "the constraints of the level"):
                 continue
             sources = inlined_sources(sdc)
@@ -220,7 +221,7 @@ class Release:
                     continue
                 self.add(f"{name}_{mode}_{corner}.sdc", sources + [table], handoff_sdc.GENERATOR,
                          generated=("sdc", name, mode, corner))
-                if name == "ce_slice" and sdc == BUDGET_SOURCE:
+                if name == "ce_slice" and mode == "func":
                     self.add(f"ce_slice_budgets_{corner}.sdc", sources + [table], "scripts/handoff_budgets.tcl",
                              generated=("budgets", name, mode, corner))
 
@@ -228,6 +229,9 @@ class Release:
     def flat_timing(self):
         folder = self.args.flat
         made_by = f"the flat-timing measurement into {folder}"
+        if not os.path.isdir(folder):
+            self.fail(f"{folder} does not exist, so the flat timing of these layouts has not been measured")
+            return
         netlists = [self.args.top + ".v", self.args.slice + ".v"]
         spefs = [os.path.join(self.args.top_signoff, "parasitics", "SS.spef"),
                  os.path.join(self.args.slice_signoff, "parasitics", "SS.spef")]
@@ -342,9 +346,9 @@ def inlined_sources(sdc):
     sources = [sdc]
     with open(sdc) as handle:
         for line in handle:
-            match = INLINE_SOURCE.match(line)
+            match = handoff_sdc.INLINE_SOURCE.match(line)
             if match:
-                sources += inlined_sources(os.path.join(os.path.dirname(sdc), match.group(1)))
+                sources += inlined_sources(os.path.normpath(os.path.join(os.path.dirname(sdc), *match.group(1).split())))
     return sources
 
 
@@ -358,6 +362,10 @@ def main():
     parser.add_argument("--slice-views", required=True)
     parser.add_argument("--top-signoff", required=True, help="sign-off folder of the top")
     parser.add_argument("--slice-signoff", required=True)
+    parser.add_argument("--top-constraints", help="folder of the top's mode SDCs (default constraints/ce_top)")
+    parser.add_argument("--slice-constraints", help="folder of the slice's mode SDCs (default constraints/ce_slice)")
+    parser.add_argument("--top-settings", help="folder of the top's layout settings (default flow/ce_top)")
+    parser.add_argument("--slice-settings", help="folder of the slice's layout settings (default flow/ce_slice)")
     parser.add_argument("--flat", required=True, help="flat-timing folder of the release")
     parser.add_argument("--sessions", required=True, help="folder of the timer sessions that find the SDCs' references")
     parser.add_argument("--corners", default="SS TT FF")

@@ -19,13 +19,12 @@ PLATFORM_DIR = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FL
                                                               "platforms", "asap7")
 HELPER = "/opt/signoff/sdc.tcl"
 GENERATOR = "scripts/handoff_sdc.py"
-BUDGET_SOURCE = "constraints/ce_slice/func.sdc"
 TOLERANCE_PS = 0.5
 SESSION_SECONDS = 1800
 THREADS = 4
 PARALLEL = 2
 
-INLINE_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
+INLINE_SOURCE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ([^\[\]]+?)\]\s*$")
 HELPER_SOURCE = re.compile(r"^\s*source\s+" + re.escape(HELPER) + r"\s*$")
 REFERENCE_SET = re.compile(r"^\s*set (\w+) \[(at_mean_arrival|flat_port_reference) (\w+)\]\s*$")
 HOOK_BRANCH = re.compile(r"^\s*if \{\[info commands flat_port_reference\] ne \"\"\} \{\s*$")
@@ -56,13 +55,18 @@ def md5(path):
 
 
 class Level:
-    """One level of a release: its last layout, its views and its sign-off run."""
+    """One level of a release: its last layout, views, sign-off run, constraints and settings."""
 
-    def __init__(self, name, layout, signoff, block_views=None):
+    def __init__(self, name, layout, signoff, block_views=None, constraints=None, settings=None):
         self.name = name
         self.layout = layout
         self.signoff = signoff
         self.block_views = block_views
+        self.constraints = constraints or os.path.join("constraints", name)
+        self.settings = settings or os.path.join("flow", name)
+
+    def sdc(self, mode):
+        return os.path.join(self.constraints, f"{mode}.sdc")
 
     @property
     def netlist(self):
@@ -74,12 +78,21 @@ class Level:
     def timing_table(self, mode, corner):
         return os.path.join(self.signoff, "timing", mode, corner, "sta.tsv")
 
+    # A grade's settings read the level's own and change them, so a value
+    # that the grade's file sets holds over the level's
     def flow_setting(self, name):
-        with open(os.path.join(ROOT, "flow", self.name, "setup.tcl")) as handle:
-            match = re.search(r"^set " + name + r" \{([^}]*)\}", handle.read(), re.M)
-        if not match:
-            raise HandoffError(f"flow/{self.name}/setup.tcl sets no {name}")
-        return match.group(1).split()
+        files = [os.path.join("flow", self.name, "setup.tcl")]
+        if os.path.normpath(self.settings) != os.path.normpath(os.path.join("flow", self.name)):
+            files.append(os.path.join(self.settings, "setup.tcl"))
+        found = None
+        for path in files:
+            with open(os.path.join(ROOT, path)) as handle:
+                match = re.search(r"^set " + name + r" \{([^}]*)\}", handle.read(), re.M)
+            if match:
+                found = match.group(1)
+        if found is None:
+            raise HandoffError(f"{' and '.join(files)} set no {name}")
+        return found.split()
 
     # Cell libraries as sign-off reads them at one corner
     # Sign-off times with its own copies of the SEQ libraries, whose clock
@@ -263,7 +276,7 @@ def resolve(jobs, folder):
     os.makedirs(folder, exist_ok=True)
     sessions = {}
     for level, mode, corner in jobs:
-        sdc = f"constraints/{level.name}/{mode}.sdc"
+        sdc = level.sdc(mode)
         sessions[Session("constraints", level, sdc, corner, folder, f"{level.name}_{mode}_{corner}")] = \
             (level, mode, corner)
     for session, (level, mode, corner) in sessions.items():
@@ -290,7 +303,7 @@ def inlined(sdc):
         for line in handle:
             match = INLINE_SOURCE.match(line)
             if match:
-                shared = os.path.normpath(os.path.join(os.path.dirname(sdc), match.group(1)))
+                shared = os.path.normpath(os.path.join(os.path.dirname(sdc), *match.group(1).split()))
                 lines.append(f"# From {shared}\n")
                 lines += inlined(shared)
             else:
@@ -373,19 +386,20 @@ def record(clocks, variable, clock, sdc):
 
 
 def write_mode(level, mode, corner, references, target):
-    sdc = f"constraints/{level.name}/{mode}.sdc"
+    sdc = level.sdc(mode)
     lines = header(level, "hand-off constraints", mode, corner, sdc) + standalone_lines(sdc, corner, references)
     with open(target, "w") as handle:
         handle.writelines(lines)
 
 
 def write_budgets(level, corner, references, target):
-    lines = header(level, "port budgets", "func", corner, BUDGET_SOURCE, "scripts/handoff_budgets.tcl")
+    source = level.sdc("func")
+    lines = header(level, "port budgets", "func", corner, source, "scripts/handoff_budgets.tcl")
     pairs = " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(references.items()))
-    result = subprocess.run(["tclsh", BUDGETS_SCRIPT, BUDGET_SOURCE, target, pairs, "".join(lines)],
+    result = subprocess.run(["tclsh", BUDGETS_SCRIPT, source, target, pairs, "".join(lines)],
                             cwd=ROOT, capture_output=True, text=True)
     if result.returncode:
-        raise HandoffError(f"scripts/handoff_budgets.tcl failed on {BUDGET_SOURCE}: {result.stderr.strip()}")
+        raise HandoffError(f"scripts/handoff_budgets.tcl failed on {source}: {result.stderr.strip()}")
 
 
 def file_name(level, mode, corner):
@@ -437,7 +451,7 @@ class Check:
             standalone = Session("standalone", level, path, corner, self.sessions, label)
             signoff = None
             if mode is not None:
-                sdc = f"constraints/{level.name}/{mode}.sdc"
+                sdc = level.sdc(mode)
                 signoff = Session("constraints", level, sdc, corner, self.sessions, label)
             plan[name] = (level, mode, corner, standalone, signoff)
         sessions = [session for entry in plan.values() for session in entry[3:] if session]
@@ -563,7 +577,7 @@ def table_row(table, side, check, endpoint, startpoint):
 
 
 # Reference pins of each hand-off file, for the integration notes
-def table(folders, out):
+def table(folders, out, goal="make handoff", caption="Reference pins of the hand-off SDCs"):
     rows = []
     order = {word: index for index, word in enumerate(("ce_top", "ce_slice", "func", "scan_shift", "budgets", "SS", "TT", "FF"))}
     for release, folder in folders:
@@ -585,8 +599,8 @@ def table(folders, out):
             rows.append((release, name, mode, match.group(3), pins))
     if not rows:
         raise HandoffError(f"no hand-off SDC in {', '.join(folder for _, folder in folders)}")
-    lines = [".. Generated by scripts/handoff_sdc.py table from the stand-alone SDCs; make handoff writes it again.\n", "\n",
-             ".. list-table:: Reference pins of the hand-off SDCs\n", "   :header-rows: 1\n", "\n",
+    lines = [f".. Generated by scripts/handoff_sdc.py table from the stand-alone SDCs; {goal} writes it again.\n", "\n",
+             f".. list-table:: {caption}\n", "   :header-rows: 1\n", "\n",
              "   * - Release\n", "     - File\n", "     - Mode\n", "     - Corner\n", "     - Reference pin of each clock\n"]
     for release, name, mode, corner, pins in rows:
         lines += [f"   * - {release}\n", f"     - ``{name}``\n", f"     - {mode}\n", f"     - {corner}\n"]
@@ -598,8 +612,8 @@ def table(folders, out):
 
 
 def levels_of(args):
-    return {"ce_top": Level("ce_top", args.top, args.top_signoff, args.slice_views),
-            "ce_slice": Level("ce_slice", args.slice, args.slice_signoff)}
+    return {"ce_top": Level("ce_top", args.top, args.top_signoff, args.slice_views, args.top_constraints, args.top_settings),
+            "ce_slice": Level("ce_slice", args.slice, args.slice_signoff, None, args.slice_constraints, args.slice_settings)}
 
 
 def main():
@@ -612,6 +626,10 @@ def main():
         command.add_argument("--slice-views", required=True, help="the slice's views, which the top reads")
         command.add_argument("--top-signoff", required=True, help="sign-off folder of the top")
         command.add_argument("--slice-signoff", required=True)
+        command.add_argument("--top-constraints", help="folder of the top's mode SDCs (default constraints/ce_top)")
+        command.add_argument("--slice-constraints", help="folder of the slice's mode SDCs (default constraints/ce_slice)")
+        command.add_argument("--top-settings", help="folder of the top's layout settings (default flow/ce_top)")
+        command.add_argument("--slice-settings", help="folder of the slice's layout settings (default flow/ce_slice)")
         command.add_argument("--folder", required=True, help="folder of the hand-off SDCs")
         command.add_argument("--sessions", required=True, help="folder of the timer sessions' logs")
         command.add_argument("--corners", default="SS TT FF")
@@ -620,11 +638,13 @@ def main():
     command = commands.add_parser("table")
     command.add_argument("--release", action="append", required=True, help="NAME=FOLDER of a release's hand-off")
     command.add_argument("--out", required=True)
+    command.add_argument("--goal", default="make handoff", help="make goal named in the table's header")
+    command.add_argument("--caption", default="Reference pins of the hand-off SDCs")
     args = parser.parse_args()
 
     try:
         if args.command == "table":
-            table([entry.split("=", 1) for entry in args.release], args.out)
+            table([entry.split("=", 1) for entry in args.release], args.out, args.goal, args.caption)
             return
         levels = levels_of(args)
         modes, corners = args.modes.split(), args.corners.split()
