@@ -7,7 +7,10 @@ concrete failing case, and *Hessonite-CE plan* and *Hessonite-CE interface*
 were changed as the fix column says. The rows R1 to R13 come from the first
 review and S1 to S5 from the second. The rows E1 to E11 come from the review
 of *Hessonite-CE ECO plan*, which changed that plan and the ECO's RTL patch,
-and E12 from the first sign-off of the ECO'd top.
+and E12 from the first sign-off of the ECO'd top. The rows G1 onwards come
+from the review of the plan of the 1.45 GHz grade (*Hessonite-CE plan*,
+section 1.45 GHz speed grade), with figures read from the grade's first
+layouts on the flow's parasitics.
 
 The column "covered by" names the testbench run (``+test=NAME``) or the
 layout run that must show the fault fixed. The status column says whether
@@ -366,3 +369,209 @@ run or move a check to another one, change its row here too.
      - the whole sign-off of ``ce_top_eco`` and its ``--release`` run
      - passed in clean-4: ``SIGNOFF PASS ce_top_eco`` whole (29 checks)
        and under ``--release``
+   * - G1
+     - high
+     - The aim of 550 ps from the ``clk`` port to the slices' AXI registers
+       at SS cannot be met by the trunk. The root mux takes about 40 ps and
+       each trunk stretch with its buffer 35 ps to 70 ps, so the branch
+       buffers above the slices are reached at 310 ps to 330 ps, and the
+       slice gate brings the clock pin to about 388 ps (the grade's top clock
+       stage). The slice's tree adds 286.7 ps (its view at SS and 20 ps of
+       slew, against 304.2 ps in release 1.0.1), so the AXI registers sit
+       near 677 ps. In a trial of the trunk the budgets' reference register
+       arrives at 706.6 ps late at SS after the ECO stage, against 752.5 ps
+       for release 1.0.1 on the flow's parasitics, which gives back about
+       5 ps of derate on each port path instead of 23 ps.
+     - The plan derives the arrival from the trunk's stretches and the
+       slice's measured insertion, states the figure that can be reached at
+       each corner, and recomputes the derate gain of each port class from
+       it. It describes the trunk as it is built (six stretches to every
+       tap, ``BUFx16f`` on double-width M6 and M7) in place of one
+       ``BUFx24`` per slice.
+     - grade clean run, the grade's clock arrival table at SS, TT and FF
+       with sign-off's extraction
+     - planned
+   * - G2
+     - high
+     - The descriptor and completion windows stay below zero. Run grade-1
+       needs 21.6 ps more window for ``desc_data`` and 31.1 ps for
+       ``cpl_ready``, and each 100 ps less insertion gives back about 16 ps
+       (10 ps at SS and 6 ps at FF), so ``cpl_ready`` needs at most about
+       590 ps at SS. The taps are balanced at SS only and on placement
+       estimates, which costs more window. In the grade's first top layout
+       ``desc_data[63]`` misses hold at FF by 12.4 ps (reference 438.3 ps
+       early, capture 501.5 ps late). In the trunk trial ``desc_data[97]``
+       has -0.2 ps of setup at SS and ``desc_data[60]`` -17.3 ps of hold at
+       FF, because the descriptor registers sit 19 ps before the reference
+       at SS and 24 ps after it at FF at nominal delay, 43 ps taken from the
+       window. SLVT hold cells give little back: an ``HB4xp67`` grows 1.61
+       times from FF to SS in SLVT and 1.73 times in LVT.
+     - Balance the west-end port stages to the reference register after
+       routing, at SS and at FF, on sign-off's extraction, with delay that
+       matches the reference's mix of cells and wire. The plan gives the
+       window of each port class (setup at SS plus hold at FF) from measured
+       arrivals, and states what closes ``cpl_ready`` if balancing alone
+       does not.
+     - grade clean run, sign-off of ``ce_top_1450`` at SS and FF and flat
+       timing, with the window listed per port class
+     - planned
+   * - G3
+     - high
+     - The trunk's nets take the names of the buffers that drive them
+       (``clock_branch_0`` names both), so the SPEF maps one name to a net
+       and to an instance, and OpenSTA reads each internal node of a trunk
+       net (``clock_branch_0:35``) as a pin of the buffer. Reading the
+       trunk trial's SPEF gives over 1,000 "pin not found" warnings, and the
+       slice clock pins then arrive at 197.7 ps late at SS against about
+       388 ps in the flow's clock stage. Sign-off, flat timing and the
+       hand-off SPEF would time the top without the trunk's wire.
+     - Name every trunk and tap net apart from its buffer (for example with
+       a ``_net`` suffix), and let every timing session of the grade stop on
+       a SPEF node that it cannot resolve.
+     - grade clean run, sign-off of ``ce_top_1450`` and the flat run, each
+       reading its SPEF with no unresolved node
+     - planned
+   * - G4
+     - high
+     - Hold buffers put in SLVT at the ECO stage take the top over the 25%
+       SLVT cap, because the swap back to LVT above 23% runs before that
+       stage. The grade's first top layout reads 33.3% after the ECO stage
+       (19.8% after routing). A trial of the trunk read 27.3%, after an ECO
+       round that took 4,324 hold buffers out and put 4,962 back, and it
+       holds 7,904 SLVT hold buffers against 1,460 in release 1.0.1's top.
+     - The last repair uses SLVT hold cells only on the endpoints of the
+       narrow windows (descriptor, completion and AXI controls) and LVT
+       elsewhere. The share is measured after the last repair at each level
+       and fails the stage above 25%.
+     - grade clean run, the SLVT share of both final layouts
+     - planned
+   * - G5
+     - high
+     - The chip's clock to the L2 slices is built to the AXI arrival in
+       *Hessonite-CE integration notes* (745.3 ps at SS and 481.0 ps at FF
+       for slice 0), and the grade moves that arrival on purpose. With the
+       L2 slices left there and the grade's AXI registers at the planned
+       550 ps, an L2 output arrives 195 ps late against the grade's 300 ps
+       input budget, and a grade output reaches L2 registers clocked 195 ps
+       later at SS (about 125 ps at FF) with a minimum output delay of 0, so
+       hold in the L2 slice fails by that much. The front end at the
+       descriptor and completion ports is in the same position.
+     - The plan states that the grade drops into release 1.0.1's floorplan
+       and pins but not into its port clock arrival, and that the chip must
+       deliver the grade's own arrival at each corner. Keeping release
+       1.0.1's arrival instead would give up the insertion that section Top
+       clock tree relies on.
+     - grade clean run, the grade's clock arrival table from ``make
+       grade-measure`` beside release 1.0.1's in *Hessonite-CE integration
+       notes*
+     - planned
+   * - G6
+     - high
+     - The bench runs of the grade's top pass no ``+period_ns``, so the
+       testbench keeps its default of 0.74 ns and turns cycles into GB/s at
+       740 ps. ``+test=workload`` then reports at most 518.9 GB/s (6 x 64 B
+       / 0.740 ns) against the grade's goal of at least 556.0 GB/s,
+       whatever the design does.
+     - None needed. Sign-off adds ``+period_ns`` with the first clock's
+       period from the design file to every bench run, 0.69 for both grade
+       levels, and the bench takes it.
+     - the grade's bench run, ``compress_gbps`` and ``expand_gbps`` at least
+       556.0
+     - not a fault: the grade's bench runs in CI (``make ci-grade``) ran
+       with ``+period_ns=0.69`` and gave 556.5 GB/s each way at both
+       levels
+   * - G7
+     - medium
+     - The top's clock stage balances each tap's registers to the slice's
+       clock pin plus the view's ``max_clock_tree_path`` at SS, which is the
+       latest slice register's late arrival, while the slice's budgets count
+       from its mean. In the grade's first slice layout at SS the latest
+       register arrives at 290.9 ps late, the mean of all registers at
+       276.2 ps and that of the AXI port registers at 279.4 ps. The top's
+       registers then run 11.5 ps to 14.7 ps after the slices' mean, where
+       the slice's 380 ps AXI input budget allows 10 ps, and the AXI inputs
+       into the slices lose the difference.
+     - Balance to the slice's mean arrival at its AXI port registers, which
+       the slice's build writes for each corner beside its views, and state
+       the remaining offset against the 10 ps of the budget.
+     - grade clean run, flat timing of both levels and the grade's clock
+       arrival table
+     - planned
+   * - G8
+     - medium
+     - The plan keeps each gate's enable register beside the gate on the
+       trunk clock while the near taps are delayed for balance. In the
+       plan's chain, slice 0's tap is one stretch (about 45 ps at SS) from
+       the root, but its pin must wait for the far tap, so about 300 ps of
+       delay stand in front of gate 0. An enable register on the trunk then
+       launches about 250 ps before the gate's edge at SS and 150 ps at FF,
+       the gate's enable misses hold by that much, and the gate opens or
+       closes one cycle early. The clock stage avoids this by clocking the
+       enable registers from the tap driver behind its delay cells, about
+       290 ps after the gate at SS, but then they no longer see the clock
+       ahead of the slice, which is the stated reason for the 400 ps output
+       delay of ``slice_busy`` and ``tdone_valid``.
+     - The plan states that each enable register is clocked from its own
+       tap's delayed branch, gives the setup of the gate's enable at SS and
+       the hold of ``slice_busy`` and ``tdone_valid`` into the enable
+       registers at FF, and restates the reason for their budget.
+     - grade clean run, the clock-gating checks of the six slice gates and
+       the hold of those two ports at SS and FF
+     - planned
+   * - G9
+     - medium
+     - Sized from its own synthesis, the grade's first slice layout came out
+       153.576 um wide against release 1.0.1's 153.144 um, and the first top
+       layout 983.664 um against 981.072 um, which moves the pins of every
+       slice and of the top. The slice's settings now take release 1.0.1's
+       size, but the plan does not say where either outline comes from, and
+       the grade's sign-off has no ``[frozen]`` table or drop-in check of the
+       final layouts.
+     - The plan states that both outlines are release 1.0.1's, and ``make
+       grade-signoff`` compares outline, pins, pin order, slice places and
+       port positions of both final DEFs with those of release 1.0.1.
+     - grade clean run, the drop-in check of both final DEFs
+     - planned
+   * - G10
+     - low
+     - The plan says the ``ring_wake`` output delay leaves 200 ps to the
+       top's synchronizer. The constraints bound the crossing to one period
+       and set the output delay to the period less 200 ps, so the slice
+       keeps 200 ps for its own path (126.5 ps used in the grade's first
+       slice layout) and the top gets 490 ps.
+     - Both sentences (section 1.45 GHz speed grade and the table of slice
+       port budgets) give the 200 ps to the slice and the rest of the period
+       to the top.
+     - none, a change of the plan's text
+     - planned
+   * - G11
+     - low
+     - The grade's arithmetic has three gaps. The 23 ps of derate is a tenth
+       of 230 ps, which holds where both sides carry the whole insertion
+       (descriptor and completion). For AXI inputs at the top the capture
+       side ends at the slice pin, so the same cut gives about 19.5 ps. The
+       cycle table leaves out the derate on unshared clock latency, which
+       is up to 27 ps on the failing register paths of run grade-1, so as
+       little as about 525 ps is left for logic on those paths. The
+       incompressible rate at 690 ps (64/65 of 556.5 GB/s, 548.0 GB/s) is
+       not stated.
+       6 x 64 B / 0.690 ns = 556.5 GB/s is right.
+     - The plan corrects the derate gain per port class, adds a line for
+       unshared clock derate to the cycle table, and states the
+       incompressible rate of the grade.
+     - none, a change of the plan's text, and the grade's
+       ``+test=incompressible`` rate
+     - planned
+   * - G12
+     - low
+     - The grade's scan chains have release 1.0.1's lengths (1,205 flip-flops
+       and 143 in the ring chain of each slice) but other contents and order
+       (chain 0 of the slice starts at ``u_slice_ring.tiles_compressed[30]``
+       against ``u_slice_ring.u_update_crossing.hold[66]``), so the chip's
+       test patterns and chain descriptions of release 1.0.1 do not apply.
+     - The plan lists the scan chain order among what the grade does not
+       share with release 1.0.1, and the grade hands off its own chain
+       description.
+     - the grade's scan shift simulation through every chain, and ``make
+       grade-handoff``
+     - planned
