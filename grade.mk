@@ -44,7 +44,7 @@ grade-place: eco-sources
 #
 # The whole sign-off run at the slice and then at the top, whose check of its
 # hardened blocks reads the slice's run, and the project's measurements of
-# the grade. Every step runs even after an earlier one fails, and the goal
+# the grade with the comparison of its layouts with release 1.0.1's. Every step runs even after an earlier one fails, and the goal
 # fails at the end if any did.
 GRADE_LAYOUT_DEFS = $(GRADE_SLICE)/$(FINAL_STAGE_ce_slice).def $(GRADE_TOP)/$(FINAL_STAGE_ce_top).def
 
@@ -55,6 +55,7 @@ grade-signoff:
 	step() { echo "grade-signoff: $$1"; shift; $(MAKE) --no-print-directory "$$@" || echo "$$*" >> $(SIGNOFF_DIR)/failed_1450; }; \
 	start=$$(date +%s); \
 	step "builds" grade; \
+	step "release 1.0.1's layouts, which the drop-in check compares with" eco-all; \
 	step "layout sums" grade-layout-sums; \
 	step "sign-off of ce_slice_1450" signoff-ce_slice_1450; \
 	step "sign-off of ce_top_1450" signoff-ce_top_1450; \
@@ -67,7 +68,14 @@ grade-layout-sums:
 	@python3 scripts/layout_sums.py $(GRADE_LAYOUT_DEFS)
 
 grade-measure:
-	@$(MAKE) --no-print-directory SIGNOFF_DESIGN=grade measure-design
+	@status=0; \
+	$(MAKE) --no-print-directory SIGNOFF_DESIGN=grade measure-design || status=1; \
+	echo "grade-measure: drop-in comparison with release 1.0.1"; \
+	python3 scripts/dropin_check.py $(GRADE_SLICE)/$(FINAL_STAGE_ce_slice).def $(ECO_SLICE)/$(ECO_STAGE).def \
+	  --macros "fakeram7_64x256 fakeram_256x64" || status=1; \
+	python3 scripts/dropin_check.py $(GRADE_TOP)/$(FINAL_STAGE_ce_top).def $(ECO_TOP)/$(ECO_STAGE).def \
+	  --macros ce_slice || status=1; \
+	exit $$status
 
 # Release runs of both levels against the record that grade-signoff wrote
 grade-release:

@@ -390,7 +390,8 @@ run or move a check to another one, change its row here too.
        ``BUFx24`` per slice.
      - grade clean run, the grade's clock arrival table at SS, TT and FF
        with sign-off's extraction
-     - planned
+     - plan changed (section Top clock tree gives the trunk as built and
+       its figures); the grade's clean run is to come
    * - G2
      - high
      - The descriptor and completion windows stay below zero. Run grade-1
@@ -414,7 +415,8 @@ run or move a check to another one, change its row here too.
        does not.
      - grade clean run, sign-off of ``ce_top_1450`` at SS and FF and flat
        timing, with the window listed per port class
-     - planned
+     - plan changed; the windows are measured on the grade's clean run, to
+       come
    * - G3
      - high
      - The trunk's nets take the names of the buffers that drive them
@@ -430,7 +432,7 @@ run or move a check to another one, change its row here too.
        a SPEF node that it cannot resolve.
      - grade clean run, sign-off of ``ce_top_1450`` and the flat run, each
        reading its SPEF with no unresolved node
-     - planned
+     - done in flow/ce_top_1450/clock.tcl; the top's sign-off is to come
    * - G4
      - high
      - Hold buffers put in SLVT at the ECO stage take the top over the 25%
@@ -444,7 +446,8 @@ run or move a check to another one, change its row here too.
        elsewhere. The share is measured after the last repair at each level
        and fails the stage above 25%.
      - grade clean run, the SLVT share of both final layouts
-     - planned
+     - plan changed; the SLVT share is measured on each last layout and
+       fails above 25%; the grade's clean run is to come
    * - G5
      - high
      - The chip's clock to the L2 slices is built to the AXI arrival in
@@ -464,7 +467,8 @@ run or move a check to another one, change its row here too.
      - grade clean run, the grade's clock arrival table from ``make
        grade-measure`` beside release 1.0.1's in *Hessonite-CE integration
        notes*
-     - planned
+     - plan changed, and the integration notes' grade section says so; the
+       grade's clock table comes with its hand-off
    * - G6
      - high
      - The bench runs of the grade's top pass no ``+period_ns``, so the
@@ -517,7 +521,7 @@ run or move a check to another one, change its row here too.
        registers at FF, and restates the reason for their budget.
      - grade clean run, the clock-gating checks of the six slice gates and
        the hold of those two ports at SS and FF
-     - planned
+     - plan changed (section Top clock tree)
    * - G9
      - medium
      - Sized from its own synthesis, the grade's first slice layout came out
@@ -531,7 +535,8 @@ run or move a check to another one, change its row here too.
        grade-signoff`` compares outline, pins, pin order, slice places and
        port positions of both final DEFs with those of release 1.0.1.
      - grade clean run, the drop-in check of both final DEFs
-     - planned
+     - done: both outlines are release 1.0.1's in the grade's settings, and
+       make ci-grade and make grade-measure run scripts/dropin_check.py
    * - G10
      - low
      - The plan says the ``ring_wake`` output delay leaves 200 ps to the
@@ -543,7 +548,7 @@ run or move a check to another one, change its row here too.
        port budgets) give the 200 ps to the slice and the rest of the period
        to the top.
      - none, a change of the plan's text
-     - planned
+     - plan changed
    * - G11
      - low
      - The grade's arithmetic has three gaps. The 23 ps of derate is a tenth
@@ -561,7 +566,7 @@ run or move a check to another one, change its row here too.
        incompressible rate of the grade.
      - none, a change of the plan's text, and the grade's
        ``+test=incompressible`` rate
-     - planned
+     - plan changed (Cycle at 0.690 ns, Top clock tree, 548.0 GB/s)
    * - G12
      - low
      - The grade's scan chains have release 1.0.1's lengths (1,205 flip-flops
@@ -574,4 +579,5 @@ run or move a check to another one, change its row here too.
        description.
      - the grade's scan shift simulation through every chain, and ``make
        grade-handoff``
-     - planned
+     - plan changed; the chain lists come with the grade's hand-off, to
+       come

@@ -410,10 +410,19 @@ release 1.0.1 (``ce_top``, ``ce_slice``, ``ce_slice_SS`` and so on). Keep the
 two sets in separate folders and libraries, because a timer cannot tell them
 apart by name.
 
-The grade is meant to drop into the floorplan of release 1.0.1. Its pins and
-pin order at both levels, the outlines of the slice and the top, the places
-of the six slices and the position of every port must equal those of
-release 1.0.1.
+The grade drops into the floorplan of release 1.0.1. Its pins and pin order
+at both levels, the outlines of the slice and the top, the places of the six
+slices and the position of every port equal those of release 1.0.1:
+``scripts/dropin_check.py`` compares them with release 1.0.1's layouts, on
+the placed layouts in ``make ci-grade`` and on the final ones in ``make
+grade-measure``.
+
+It is not a drop-in for the clock. The grade's core tree is a trunk along
+the spine and its slices have a tree of their own, so the clock reaches the
+AXI port registers at another time than in release 1.0.1, and the chip's L2
+slice clock must be built to the grade's arrival. Its scan chains keep their
+number and lengths, but not their order, so test patterns for the grade
+come from its own chain lists.
 
 The port budgets are unchanged in picoseconds, at both levels and in both
 modes (Port budgets, and Port budgets of the slice). They take a larger

@@ -904,10 +904,22 @@ levels are ``ce_slice_1450`` and ``ce_top_1450``.
 
 The grade is a new implementation. Its constraints are release 1.0.1's read
 with ``core_period`` at 690 ps, so every port budget keeps its picoseconds.
-Only the slice's ``ring_wake`` budget follows the period, at the period less
-the 200 ps that the top's synchronizer keeps. What may change is synthesis,
-the clock trees, placement, repair and the choice of Vt. The RTL, its cycle
-counts, the floorplans' fixed parts and the constraints' budgets may not.
+Only the bounds of one core period follow it: the crossings between ``clk``
+and ``ring_clk``, the top's port resets, and the slice's ``ring_wake``,
+whose output delay of the period less 200 ps leaves the slice its 200 ps and
+gives the top's synchronizer the rest. Incompressible tiles move at 64/65 of
+full rate, 548.0 GB/s. What may change is synthesis, the clock trees,
+placement, repair and the choice of Vt. The RTL, its cycle counts, the
+constraints' budgets and the floorplans' fixed parts may not. Both outlines
+are release 1.0.1's, set in the grade's settings rather than sized from its
+synthesis, and ``scripts/dropin_check.py`` compares each level's outline,
+pins, pin order and slice or SRAM places with release 1.0.1's layout.
+
+Two things do change for chip integration. The clock arrival at the AXI
+port registers is the grade's own, so the chip's L2 clock must be built to
+the grade's table in *Hessonite-CE integration notes*, not release 1.0.1's.
+The scan chains keep their number and lengths, but their order is the
+grade's own, so the grade's test patterns come from its own chain lists.
 
 Cycle at 0.690 ns
 ~~~~~~~~~~~~~~~~~
@@ -923,10 +935,12 @@ Cycle at 0.690 ns
      - -22
    * - 5% derate on the data path
      - -34
+   * - 5% derate on the clock paths below their common point, up to
+     - -27
    * - flip-flop clock-to-output and setup (estimate)
      - -80
    * - left for logic and wire
-     - about 550, some 18 gates
+     - about 530, some 17 gates
 
 The slice's register paths had 15 ps to spare at 0.740 ns, so the 50 ps that
 the grade takes must come from the implementation. Run grade-1 timed release
@@ -953,27 +967,45 @@ and the port register. The grade's top therefore builds its core tree for
 the least insertion at the slices' AXI registers, with every other sink
 balanced to that arrival.
 
-- The trunk runs from the root mux at the west end along the spine, one
-  strong buffer (``BUFx24``) per slice on the upper metal, to a tap above
-  each slice's clock pin. In release 1.0.1 the tree builder made one deep
-  tree over the whole spine, and the slice gates were about 11 buffers from
-  the root. Along a chain the far tap is about six buffers away.
-- Each tap drives its slice gate, its spine segment gate and the top's
-  sinks nearest to it. The trees behind the inferred and segment gates are
-  built first, as in release 1.0.1, so that the tap's tree balances against
-  them.
-- The near taps are delayed so that every slice's clock pin, and with it
-  every slice's AXI registers, sees one arrival at each corner (review S1).
-  The top's own registers, the descriptor and completion port stages among
-  them, are balanced to that arrival, which makes it the reference of the
-  port budgets.
-- The slice's own tree adds its insertion behind the pin, so the slice's
-  tree is made shallower too (below).
+- The trunk runs from the root mux at the west end along the spine's
+  centre line on M6 and M7, 0.16 um wide with double spacing, in
+  ``BUFx16f`` stretches of at most 165 um. It branches: three stretches
+  to the middle of the six taps, two to the centre tap of each half, and a
+  branch buffer for each tap, so that every tap lies at about the same wire
+  length from the root and the taps keep their balance from SS to FF. A
+  plain chain with delay cells at the near taps balanced SS, but spread the
+  slice pins by 29 ps at FF, because delay cells speed up more than wire.
+- Each slice gate hangs on its tap net. The top's other sinks move to a tree
+  at the nearest tap, built after the trees behind the inferred and segment
+  gates, as in release 1.0.1, so that it balances against them.
+- Delay buffers bring every slice's clock pin to the latest one, so that
+  every slice's AXI registers see one arrival at each corner (review S1).
+  Each tap's registers are then brought to its slice's pin arrival plus the
+  slice's insertion, read from the view at the pin's slew. The top's own
+  registers, the descriptor and completion port stages and the gate-enable
+  registers among them, thus sit near the slices' registers, and their mean
+  is the reference of the port budgets.
+- Trunk nets are named apart from their buffers, so that the internal nodes
+  of a SPEF file resolve, and they are held from the repairs.
 
-The aim is at most 550 ps from the ``clk`` port to the slices' AXI registers
-at SS, against about 780 ps in release 1.0.1. That gives back some 23 ps of
-derate on each port path at SS, and about 15 ps of the descriptor window at
-FF.
+The slice's pin sits at least a trunk, a gate and the trunk's own wire from
+the root, and the slice's own tree of about 290 ps at SS lies behind it, so
+the arrival at the slices' AXI registers cannot come near 550 ps with this
+floorplan. On the flow's parasitics the trunk put the top's registers at
+671 ps at SS, against 769 ps with release 1.0.1's tree on the same
+placement. That gives back about 10 ps of derate on each port path at SS.
+The rest of the port paths' margin comes from the hold repair below. The
+windows of the descriptor and completion inputs between setup at SS and
+hold at FF are measured on each layout, with the top's registers balanced
+at both corners.
+
+The gate-enable registers are no longer clocked beside their gates but
+with the top's other registers, about 280 ps after the gate at SS. An
+enable that a register changes at one edge still reaches its gate before
+the next, so the gates open and close in the same cycles as in release
+1.0.1, and the clock-gating checks time it. The slice's budgets for
+``tdone_valid`` and ``slice_busy`` (400 ps) keep their picoseconds, now
+with room to spare.
 
 Hold repair with setup room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -984,8 +1016,15 @@ inputs whose hold at FF had 30 ps or more to spare, because the last repair
 took buffers off only paths that missed setup. The grade's last repair takes
 hold buffers off every path within its setup margin and puts back only what
 hold at FF needs, in SLVT where the window is narrow, since an SLVT delay
-cell grows less from FF to SS. Each port keeps a buffer of its own: a repair
-that rebuffers a port net puts the port buffer back behind it.
+cell grows less from FF to SS. Hold that the repair leaves, where a short
+path shares its nets with a long one, gets a delay cell in front of the
+input pin on the hold path with the most setup slack, kept only if that
+pin's setup still meets. Each port keeps a buffer of its own: a repair that
+rebuffers a port net puts the port buffer back behind it.
+
+SLVT hold cells count against the 25% cap, which the top's first layout
+broke at 33.3%. The share is measured on each level's last layout and fails
+above 25%.
 
 Slice
 ~~~~~
