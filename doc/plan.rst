@@ -1043,9 +1043,9 @@ The slice keeps its floorplan, its SRAM places and its pins.
   and the hold repair could not delay one branch of its net. These paths
   close on the shallower tree, on the repairs' setup margin and on SLVT.
 - The select-and-place loop (``encode_select``) feeds itself in one cycle
-  and cannot be pipelined. It is placed by timing like the rest, and each of
-  the grade's slice runs reports its worst slack, so that its margin is
-  measured rather than assumed.
+  and cannot be pipelined. It is placed by timing like the rest, and the
+  grade's run records give its worst slack, so that its margin is measured
+  rather than assumed.
 - SLVT stays under the 25% cap at each level. The repairs choose SLVT where
   a path needs it, and the flow swaps SLVT back to LVT by slack above 23%.
 
