@@ -126,11 +126,11 @@ STAGE_INPUTS_place     := $(BUILD)/2_floorplan.odb $(FLOW_SDC) $(LAYOUT_SDC) $(B
 STAGE_INPUTS_cts       := $(BUILD)/3_place.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/cts.tcl $(addsuffix /clock.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
 STAGE_INPUTS_route     := $(BUILD)/4_cts.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
-                          flow/lib/route.tcl $(PNR_HOOKS)
+                          flow/lib/route.tcl flow/lib/extract_cuts.tcl $(PNR_HOOKS)
 STAGE_INPUTS_final     := $(BUILD)/5_route.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
-                          flow/lib/final.tcl $(PNR_HOOKS)
+                          flow/lib/final.tcl flow/lib/extract_cuts.tcl $(PNR_HOOKS)
 STAGE_INPUTS_eco       := $(BUILD)/6_final.odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
-                          flow/lib/eco.tcl $(addsuffix /eco.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
+                          flow/lib/eco.tcl flow/lib/extract_cuts.tcl $(addsuffix /eco.tcl,$(BASE_DIR) $(BLOCK_DIR)) $(PNR_HOOKS)
 STAGE_INPUTS_views     := $(BUILD)/$(VIEW_SOURCE).odb $(FLOW_SDC) $(LAYOUT_SDC) $(BASE_SDC) $(FLOW_COMMON) \
                           flow/lib/views.tcl $(PNR_HOOKS)
 

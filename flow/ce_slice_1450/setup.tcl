@@ -19,3 +19,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_tree_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 30
+
+# Routing
+# The routed stages extract with the vias' resistance, as sign-off does.
+# Without it the last repair read axi_wready's hold into pin_valid 4.6 ps
+# better than sign-off.
+set extract_cut_resistance 1

@@ -172,6 +172,33 @@ proc mend_port_buffers {} {
   return $mended
 }
 
+# Extraction of a saved stage into its SPEF
+#
+# The technology LEF leaves the cut layers' resistance at zero, and the
+# router's own extraction ignores a resistance set on the database. A level
+# that sets extract_cut_resistance therefore extracts the stage's DEF in
+# OpenROAD with each via's resistance from the platform's estimates, as
+# sign-off does, so that its repairs see the parasitics it is judged on.
+proc extract_layout {stage} {
+  set spef $::build_dir/$stage.spef
+  if {![info exists ::extract_cut_resistance] || !$::extract_cut_resistance} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    return $spef
+  }
+  set log $::build_dir/logs/${stage}_extract.log
+  set ::env(EXTRACT_DEF) $::build_dir/$stage.def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) [concat [kit_tech_lef] [kit_cell_lefs $::vt_flavors] [macro_lefs $::macros] [block_lefs]]
+  file delete $spef
+  if {[catch {exec openroad -threads 1 -no_splash -exit flow/lib/extract_cuts.tcl > $log 2>@1} error]} {
+    error "extract_layout: extraction of $stage failed, see $log: $error"
+  }
+  if {![file exists $spef]} { error "extract_layout: $spef is missing, see $log" }
+  puts "extract_layout: $stage extracted with the vias' resistance, log $log"
+  return $spef
+}
+
 # Stage checks
 #
 # Each check adds a line to reports/STAGE.checks with its count of faults.
@@ -391,7 +418,7 @@ proc hold_slvt_share {} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} { continue }
         set pin [sta::db_to_sta_pin $iterm]
-        set slack [expr {min($slack, [sta::time_sta_ui [get_property $pin slack_max]])}]
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
       }
       if {$slack > $margin} { lappend candidates [list $inst $slack $name] }
     }

@@ -75,8 +75,58 @@ mend_port_buffers
 # that miss setup, since it delays whole nets. Where a level asks for it, a
 # delay cell goes in front of the input pin on the endpoint's hold path that
 # has the most setup slack: the largest cell that the missing hold calls for
-# and that leaves that pin's setup met, else a smaller one, else none.
+# and that leaves that pin's setup within the margin, else a smaller one,
+# else none.
+proc place_delay_cell {pin tries setup_margin} {
+  foreach cell $tries {
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name hold_mend -net_name hold_mend_net]
+    if {[get_property $pin slack_max] >= $setup_margin} { return 1 }
+    if {[catch {get_full_name $buffer} name]} { set name [$buffer getName] }
+    if {$name eq ""} { error "eco: a delay cell in front of [get_full_name $pin] has no name" }
+    remove_buffers $name
+  }
+  return 0
+}
+
+# Where no delay cell fits, the cell that drives the endpoint can give the
+# setup that one needs: a stronger or faster equivalent shortens the path at
+# SS far more than at FF, and a sharper edge cuts the flip-flop's setup time.
+# The equivalent that leaves the endpoint the most setup is kept if the
+# worst setup slack of the design stays within the margin.
+proc speed_up_driver {path setup_margin} {
+  set points [get_property $path points]
+  if {[llength $points] < 3} { return "" }
+  set endpoint [get_property [lindex $points end] pin]
+  set output [get_property [lindex $points end-1] pin]
+  if {[get_property $output is_port]} { return "" }
+  set driver [get_cells -of_objects $output]
+  set original [get_property $driver ref_name]
+  set floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $setup_margin)}]
+  set best $original
+  set best_setup [get_property $endpoint slack_max]
+  foreach equivalent [sta::find_equiv_cells [lindex [get_lib_cells */$original] 0]] {
+    set name [$equivalent name]
+    if {$name eq $original} { continue }
+    set barred 0
+    foreach pattern $::layout_dont_use {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {$barred} { continue }
+    replace_cell $driver $name
+    set setup [get_property $endpoint slack_max]
+    if {$setup > $best_setup && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $floor} {
+      set best $name
+      set best_setup $setup
+    }
+  }
+  replace_cell $driver $best
+  if {$best eq $original} { return "" }
+  return [list $driver $original]
+}
+
 proc mend_hold_at_endpoints {margin cells} {
+  set setup_margin [expr {[info exists ::eco_hold_mend_setup_margin] ? $::eco_hold_mend_setup_margin : 0}]
+  set resize [expr {[info exists ::eco_hold_mend_resize] && $::eco_hold_mend_resize}]
   set mended 0
   set left 0
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
@@ -101,16 +151,13 @@ proc mend_hold_at_endpoints {margin cells} {
       set tries [linsert $tries 0 $cell]
       if {$missing <= $reach} { break }
     }
-    set placed 0
-    foreach cell $tries {
-      set buffer [insert_buffer -load_pins [list $best] -buffer_cell $cell -buffer_name hold_mend -net_name hold_mend]
-      if {[get_property $best slack_max] >= 0} {
-        set placed 1
-        break
+    set placed [place_delay_cell $best $tries $setup_margin]
+    if {!$placed && $resize} {
+      set resized [speed_up_driver $path $setup_margin]
+      if {[llength $resized]} {
+        set placed [place_delay_cell $best $tries $setup_margin]
+        if {!$placed} { replace_cell {*}$resized }
       }
-      if {[catch {get_full_name $buffer} name]} { set name [$buffer getName] }
-      if {$name eq ""} { error "eco: a delay cell in front of [get_full_name $best] has no name" }
-      remove_buffers $name
     }
     if {$placed} { incr mended } else { incr left }
   }
@@ -151,8 +198,7 @@ detailed_route -check_only -output_drc $drc_report
 # Write the database before extraction, which drops the router's patches
 save_stage 6_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
+extract_layout 6_eco
 read_parasitics $build_dir/6_eco.spef
 report_stage 6_eco
 

@@ -22,8 +22,7 @@ detailed_route -check_only -output_drc $drc_report
 save_stage 6_final
 
 # Extract and time the final layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_layout 6_final
 read_parasitics $build_dir/6_final.spef
 report_stage 6_final
 

@@ -39,8 +39,7 @@ if {[check_antennas] > 0} {
 save_stage 5_route
 
 # Time the routed wires, since the estimates stand until the SPEF is read
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
+extract_layout 5_route
 read_parasitics $build_dir/5_route.spef
 report_stage 5_route
 
