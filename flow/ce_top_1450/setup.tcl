@@ -14,3 +14,9 @@ set trunk_layers M6-M7
 set trunk_widths {M6:M7 0.16}
 set tap_delay_buffer BUFx4_ASAP7_75t_L
 set tap_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+
+# Routing
+# Extraction counts the vias' resistance, as sign-off's does: on the flow's
+# own extraction the top's registers read about 60 ps earlier than at
+# sign-off, and the last repair judged the port windows on that
+set extract_cut_resistance 1
