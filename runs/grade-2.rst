@@ -174,6 +174,12 @@ Top
      - -9.8 / -24.0
      - 27.0%
      - 
+   * - t5
+     - t4, with the 130 registers that capture ``desc_*`` and ``cpl_ready``
+       on a buffer of their own, hung 30 ps higher in tap 0's tree
+     - -6.8 / -26.3
+     - 23.6%
+     - 
 
 On t0 the clock reached the top's registers about 870 ps after the port at
 the clock tree stage, behind one deep tree of about 11 buffers from the root
@@ -219,8 +225,24 @@ what sign-off showed on t1: ``desc_data`` 24 ps short of hold at FF and the
 AXI controls of slices 3 and 5 about 10 ps short of setup at SS, with 27.0%
 SLVT.
 
+On the routed layouts, with the vias' resistance, the descriptor
+registers of t4 sit 8.0 ps after the mean of the top's 6,107 registers at SS
+(744.9 against 736.9 ps) and 12.4 ps after it at FF (501.3 against
+488.9 ps). t5 put them 26 ps ahead at SS and 9 ps ahead at FF, and the hold
+at FF still missed by 26 ps, and their setup at SS stayed near -6.8 ps. A
+shift of the capture clock alone moves the window's two ends, not its
+width: the width grows only where the shift lets hold buffers come out,
+whose delay at SS is about three times that at FF. At FF these registers
+need to sit about 40 ps ahead of the reference before their paths meet hold
+with no buffer, which tap 0's tree, hung from its root, could not give. t5
+is not kept: the grade's top stays on t4's settings.
+
 What this leaves for the grade:
 
+* The registers that capture the west-end stream inputs need a clock about
+  40 ps ahead of the reference at FF, from a point of their tap's trunk
+  branch before its delay buffers, and the hold buffers on their paths must
+  come out with it.
 * The insertion must come down further, in the slice's tree (about 290 ps
   at SS) as much as in the trunk. Each 100 ps off both sides gives back
   about 10 ps at SS and 6 ps at FF of every port window.

@@ -323,7 +323,6 @@ the record of each clean run gives the MD5 sums of the four final DEFs, as
      - 0
      - 0
      - 12,211 and 4,952 um2 of cells
-
    * - `grade-1 <grade-1.rst>`_
      - ce_slice and ce_top at 690 ps
      - reading of release 1.0.1's layouts at the grade's period, timed as
@@ -331,6 +330,16 @@ the record of each clean run gives the MD5 sums of the four final DEFs, as
      - -40.3 ps (top), -34.7 ps (slice)
      - -32,924 ps (top), -3,949 ps (slice)
      - +8.1 ps (top), +8.5 ps (slice)
+     - 
+     - 
+     - 
+   * - `grade-2 <grade-2.rst>`_
+     - ce_slice_1450 and ce_top_1450
+     - the grade's first layouts; sign-off's slack and electrical groups
+       only, not signed off
+     - +6.1 ps (slice c1), -11.4 ps (top t1)
+     - 
+     - +3.3 ps (slice c1), -11.7 ps (top t1)
      - 
      - 
      - 
