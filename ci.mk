@@ -132,7 +132,7 @@ ci-grade-layout:
 	  $(SIGNOFF) run signoff/$${level}_1450.toml --early $$build/3_place.def --out $(CI_OUT)/$${level}_1450-early \
 	    > $(CI_OUT)/$${level}_1450-early.log 2>&1 || { tail -40 $(CI_OUT)/$${level}_1450-early.log; exit 1; }; \
 	  tail -3 $(CI_OUT)/$${level}_1450-early.log; \
-	  BLOCK=$$level FLOW_DIR=flow/$${level}_1450 CHAINS=1 DEF=$$build/3_place.def SLICE_LEF=$(CI_GRADE_SLICE)/views/ce_slice.lef \
+	  BLOCK=$$level SETTINGS_DIR=flow/$${level}_1450 CHAINS=1 DEF=$$build/3_place.def SLICE_LEF=$(CI_GRADE_SLICE)/views/ce_slice.lef \
 	    $(STA) -no_splash -exit scripts/check_floorplan.tcl > $$build-floorplan.log 2>&1 \
 	    || { tail -30 $$build-floorplan.log; exit 1; }; \
 	  tail -2 $$build-floorplan.log; \

@@ -5,7 +5,7 @@ set block_name $::env(BLOCK)
 set def_file $::env(DEF)
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set check_chains [expr {[info exists ::env(CHAINS)] && $::env(CHAINS)}]
-source [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? $::env(FLOW_DIR) : "flow/$block_name"}]/setup.tcl
+source [expr {[info exists ::env(SETTINGS_DIR)] && $::env(SETTINGS_DIR) ne "" ? $::env(SETTINGS_DIR) : "flow/$block_name"}]/setup.tcl
 
 # Open items of this check, listed in signoff/pending as floorplan_BLOCK_ITEM
 set open_items {}
