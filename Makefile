@@ -67,7 +67,8 @@ FINAL_STAGE_ce_top   := 6_eco
 FINAL_STAGE          := $(FINAL_STAGE_$(BLOCK))
 
 FLOW_DIR := $(BLOCK_DIR)
-export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC LAYOUT_SDC FLOW_DIR
+BLOCK_VIEW_DIR := $(patsubst %/,%,$(dir $(firstword $(BLOCK_VIEWS))))
+export BLOCK THREADS BUILD PLATFORM_DIR FLOW_SDC LAYOUT_SDC FLOW_DIR BLOCK_VIEW_DIR
 
 .PHONY: all synth floorplan place cts route final eco gds views equiv measure picture checks \
         ci-flow equiv-final clean-block FORCE

@@ -127,7 +127,10 @@ What each step showed:
   ``AOI31xp67`` of SLVT. Its output slew at SS fell from 75 to about
   35 ps, which cut the flip-flop's setup time, and the endpoint's window
   opened by about 7 ps. c1 is the grade slice's layout now: utilization
-  56.5%, SLVT 16.3%, and the drop-in comparison passes.
+  56.5%, SLVT 16.3%, and the drop-in comparison passes. Its last netlist is
+  proved equal to the patched RTL (the grade slice's ``make equiv
+  EQUIV_STAGE=6_eco``, eqcheck exit 0), the driver swaps of the last repair
+  included.
 * d1: a larger hold margin stacked delay cells on ``request_valid``, whose
   new nets cost 5 ps of setup once extracted, so the margin stays at 4 ps.
 

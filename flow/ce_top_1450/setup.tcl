@@ -1,7 +1,10 @@
 # ce_top settings at 1.45 GHz
 
 source flow/ce_top/setup.tcl
+# The grade's slice views, or those that the make names, such as the views
+# of the slice's placement in continuous integration
 set block_views build/ce_slice_1450/views
+if {[info exists ::env(BLOCK_VIEW_DIR)] && $::env(BLOCK_VIEW_DIR) ne ""} { set block_views $::env(BLOCK_VIEW_DIR) }
 
 # Clock tree
 # The core clock's trunk runs along the spine on M6 and M7 at five times
