@@ -134,6 +134,27 @@ What each step showed:
 * d1: a larger hold margin stacked delay cells on ``request_valid``, whose
   new nets cost 5 ps of setup once extracted, so the margin stays at 4 ps.
 
+A whole sign-off run of c1 (``signoff run signoff/ce_slice_1450.toml -j 4``,
+without ``--record``, into a folder of its own, 4,589 s) passed 27 checks,
+slack (+6.1 ps setup, +3.3 ps hold), equivalence, the rtl check, gate-level
+simulation, mutants, coverage, crossings, DRC and LVS among them. It failed
+two:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 3280 s
+           fail drop/VSS: 0.54514 % (at most 0.5), 3.82 mV at clkbuf_leaf_54_clk (20.304, 16.2)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ce_slice_1450: run once with --record, and commit it
+   SIGNOFF FAIL ce_slice_1450 (not signed off): 27 passed; failed: ir, record
+
+The record fails by design of this run, which wrote none. The drop on VSS
+is 0.045 points over the slice's 0.5% at a leaf buffer of the clock tree in
+the slice's south-west corner, where release 1.0.1's slice read 0.40%: the
+grade's tree has stronger leaf buffers, and clusters of 30 draw their
+current in fewer places. The slice's figures of this run: 68,512 cells after
+synthesis, 12,250 um2 of cells, 110.3 mW.
+
 The select-and-place loop (``encode_select``) had +61.9 ps of setup in a4
 and the size-table bypass more than +100 ps, so neither is near the limit.
 
@@ -257,6 +278,6 @@ What this leaves for the grade:
   after placement: their nets are held from the repairs, and the ring
   output registers stand 300 um east of the others.
 
-What was not checked: no whole sign-off run, no flat timing and no other
-measurement of the project was made on these layouts. The attempts that
+What was not checked: no whole sign-off run of the top, no flat timing and
+no other measurement of the project was made on these layouts. The attempts that
 name no sign-off figure were judged at the flow's stages only.
