@@ -175,6 +175,7 @@ module tile_ctrl
 
   logic [DEPTH-1:0] live;
   logic [DEPTH-1:0] looked;
+  logic [DEPTH-1:0] sought;
   logic [DEPTH-1:0] issued;
   logic [DEPTH-1:0] passed;
   logic [DEPTH-1:0] handed;
@@ -288,7 +289,10 @@ module tile_ctrl
   logic [2:0]       fill_inflight;
 
   assign look_kind = ctx_kind[look_ptr];
-  assign look_pending = live[look_ptr] && !looked[look_ptr];
+  // Look up each command once
+  // A missed expand is marked looked only when its fill arrives, so with every context live the pointer
+  // comes round to it before then. The mark set at its look-up keeps it from a second one.
+  assign look_pending = live[look_ptr] && !sought[look_ptr];
 
   // Match the tile against earlier compresses
   always_comb begin
@@ -353,7 +357,8 @@ module tile_ctrl
   end
 
   // Read the table on a miss
-  // A miss waits until no table write of this slice is outstanding, so it reads what they wrote.
+  // The same-tile hold keeps the read behind its own tile's table write. The wait here covers only
+  // the table writes reported done by the time the miss issues.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_read_valid <= 1'b0;
@@ -767,6 +772,7 @@ module tile_ctrl
   logic             bypassed;
   logic             direct_next;
   logic             direct_take;
+  logic             queue_take;
 
   assign hand_kind = ctx_kind[hand_ptr];
   assign hand_pending = live[hand_ptr] && issued[hand_ptr] && !passed[hand_ptr];
@@ -776,7 +782,9 @@ module tile_ctrl
 
   // Open the write port to the next expand burst
   // At most one expand overtakes a waiting drain, and never one that has started.
-  assign write_open = !unit_valid && !early_drain && !direct_next
+  // Keep it shut in a cycle that loads a write unit, since a hand-over would replace the unit before
+  // the AXI port takes it.
+  assign write_open = !unit_valid && !early_drain && !direct_next && !direct_take && !queue_take
                       && (!write_busy || (write_expand && write_count >= HAND_POINT))
                       && (!queue_nonempty || !bypassed);
 
@@ -805,7 +813,6 @@ module tile_ctrl
   logic             request_valid;
   logic [1:0]       request_kind;
   logic [PTR_W-1:0] request_ctx;
-  logic             queue_take;
 
   // Start a drain ahead of its done report
   // With the write port about to be free, the drain reads its first word in the cycle the report comes,
@@ -1009,6 +1016,7 @@ module tile_ctrl
     if (!rst_n) begin
       live <= '0;
       looked <= '0;
+      sought <= '0;
       issued <= '0;
       passed <= '0;
       handed <= '0;
@@ -1025,6 +1033,7 @@ module tile_ctrl
         if (accept && tail_ptr == PTR_W'(entry)) begin
           live[entry] <= 1'b1;
           looked[entry] <= 1'b0;
+          sought[entry] <= 1'b0;
           issued[entry] <= 1'b0;
           passed[entry] <= 1'b0;
           handed[entry] <= 1'b0;
@@ -1042,6 +1051,9 @@ module tile_ctrl
           end
           if ((look_step && look_ptr == PTR_W'(entry)) || (s1_valid && s1_ctx == PTR_W'(entry))) begin
             looked[entry] <= 1'b1;
+          end
+          if ((look_step || look_issue) && look_ptr == PTR_W'(entry)) begin
+            sought[entry] <= 1'b1;
           end
           if (s1_valid && s1_ctx == PTR_W'(entry)) begin
             illegal[entry] <= s1_illegal && !s1_error;
