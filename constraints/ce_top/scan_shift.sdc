@@ -76,10 +76,12 @@ set_case_analysis 0 [get_pins $tied_low]
 # Tied high inside the slices
 set_case_analysis 1 [get_pins $tied_high]
 
-# Budgets count from the mean clock arrival at the top's registers
-# A flat timing run of both levels would count the slices' registers in the
-# mean, which the top's own timing leaves out with the slices as macros, so
-# it picks the reference among the top's own registers through this hook.
+# Budgets count from the register nearest the mean clock arrival
+# It is the top's own register nearest the mean arrival of the top's own
+# registers. A flat timing run of both levels would count the slices'
+# registers in the mean, which the top's own timing leaves out with the slices
+# as macros, so it picks the reference among the top's own registers through
+# this hook.
 source /opt/signoff/sdc.tcl
 if {[info commands flat_port_reference] ne ""} {
   set core [flat_port_reference scan_core_clk]
@@ -96,8 +98,8 @@ if {[info commands flat_port_reference] ne ""} {
 # AXI of the six slices, south edge
 # The AXI registers sit behind the trunk, a slice gate and a slice tree, so
 # counted from the clock port the outputs could not meet 300 ps. The budgets
-# count from the mean arrival at the registers instead, which the integration
-# notes give for each corner.
+# count from the reference register above instead, whose pin and arrival the
+# integration notes give for each corner.
 set_input_delay {*}$core -max 300 $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 300 $axi_outputs
@@ -129,8 +131,8 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # Port resets
 #
 # rst_n and ring_rst_n are asynchronous at the ports. Each enters a two-flop
-# synchronizer on its own tree and also masks a handshake output at once, so
-# every path from them is bounded to one core period with no hold check.
+# synchronizer on its own tree, so every path from them is bounded to one core
+# period with no hold check.
 
 # Port resets, one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
