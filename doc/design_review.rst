@@ -182,14 +182,20 @@ run or move a check to another one, change its row here too.
      - An AXI output launched under the full clock insertion delay (about
        630 ps at SS) cannot meet an output delay of 300 ps counted from the
        ideal clock at the top's port.
-     - The clock arrival at each AXI port is defined per corner, and the six
-       slices are balanced to it. The SDC uses it as the boundary latency,
-       so port budgets count from the mean arrival at the port registers,
-       and *Hessonite-CE integration notes* states it for the chip team.
+     - The six slices are balanced so that their AXI port registers see one
+       arrival per corner. Every port budget of a clock counts from the
+       reference register of the mode and corner, the top's own register
+       nearest the mean arrival of the top's own registers, with no clock
+       latency in any SDC. *Hessonite-CE integration notes* tables the
+       register per corner with its pin and asks the chip team to deliver
+       the L2 slices' clock and the front end's clock with its arrival. The
+       AXI port registers' arrival is tabled for information.
      - placed and routed timing at SS, top and flat, with the measured
        arrival entered in *Hessonite-CE integration notes*
-     - passed in clean-1: the arrival is measured at SS, TT and FF and
-       tabled in *Hessonite-CE integration notes*
+     - passed in clean-1: sign-off and flat timing count every port budget
+       from the reference register (``u_clock.tap_rst_n[4]`` in ``func``
+       at SS). The hand-off SDCs of clean-4 name its pin in each mode and
+       corner, as *Hessonite-CE integration notes* tables it.
    * - S2
      - high
      - An expand of T waits in the queue after its look-up, and a later
@@ -461,14 +467,15 @@ run or move a check to another one, change its row here too.
        descriptor and completion ports is in the same position.
      - The plan states that the grade drops into release 1.0.1's floorplan
        and pins but not into its port clock arrival, and that the chip must
-       deliver the grade's own arrival at each corner. Keeping release
+       deliver the clock of the L2 slices and the front end with the arrival
+       of the grade's own reference register at each corner. Keeping release
        1.0.1's arrival instead would give up the insertion that section Top
        clock tree relies on.
      - grade clean run, the grade's clock arrival table from ``make
        grade-measure`` beside release 1.0.1's in *Hessonite-CE integration
        notes*
      - plan changed, and the integration notes' grade section says so; the
-       grade's clock table comes with its hand-off
+       grade's reference table comes with its hand-off
    * - G6
      - high
      - The bench runs of the grade's top pass no ``+period_ns``, so the

@@ -172,65 +172,65 @@ shift clocks, and the other ports keep these figures.
      - ``clk``
      - 380, 0
      - 
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bid*``,
        ``axi_bresp*``, ``axi_arready``, ``axi_rvalid``, ``axi_rid*``,
        ``axi_rresp*``, ``axi_rlast``
      - ``clk``
      - 380, -50
      - 
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - AXI outputs (``axi_*``)
      - ``clk``
      - 
      - 340, 0
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``tcmd_valid``, ``tcmd_data*``, ``tdone_ready``, ``rst_n``
      - ``clk``
      - 150, 0
      - 
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``tcmd_ready``, ``tdone_data*``
      - ``clk``
      - 
      - 250, 0
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``tdone_valid``, ``slice_busy``
      - ``clk``
      - 
      - 400, 0
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to
        ``scan_out[14]``
      - ``clk``
      - 400, -20
      - 400, 0
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``scan_en``
      - ``clk``
      - 300, 0
      - 
-     - mean arrival of ``clk``
+     - reference register of ``clk``
    * - ``ring_in_valid``, ``ring_in_data*``
      - ``ring_clk``
      - 2,600, -20
      - 
-     - mean arrival of ``ring_clk``
+     - reference register of ``ring_clk``
    * - ``ring_out_valid``, ``ring_out_data*``
      - ``ring_clk``
      - 
      - 2,600, 0
-     - mean arrival of ``ring_clk``
+     - reference register of ``ring_clk``
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
      - 2,600, -20
      - 2,600, 0
-     - mean arrival of ``ring_clk``
+     - reference register of ``ring_clk``
    * - ``ring_rst_n``
      - ``ring_clk``
      - 300, 0
      - 
-     - mean arrival of ``ring_clk``
+     - reference register of ``ring_clk``
    * - ``ring_wake``
      - ``clk``
      - 
@@ -419,8 +419,9 @@ grade-measure``.
 
 It is not a drop-in for the clock. The grade's core tree is a trunk along
 the spine and its slices have a tree of their own, so the clock reaches the
-AXI port registers at another time than in release 1.0.1, and the chip's L2
-slice clock must be built to the grade's arrival. Its scan chains keep their
+reference register and the AXI port registers at other times than in release
+1.0.1, and the chip's clock to the L2 slices and the front end must be built
+to the arrival of the grade's reference register. Its scan chains keep their
 number and lengths, but not their order, so test patterns for the grade
 come from its own chain lists.
 
@@ -437,7 +438,8 @@ share of the shorter period. Two kinds of bound follow the period instead:
 The clock arrival at the AXI port registers and the reference register of
 each mode and corner are those of the grade's own layouts. The figures given
 for release 1.0.1 in Clock arrival at the AXI ports, in Exceptions that the
-slice's views leave out and in the reference table do not apply to the grade.
+slice's views leave out and in the reference table, and the reference's
+arrival in Port budgets, do not apply to the grade.
 ``make grade-handoff`` writes the grade's reference table into
 ``doc/handoff_references_1450.rst``, generated from its stand-alone SDCs.
 ``scripts/handoff_clock_table.py`` prints the grade's clock arrival table
@@ -485,9 +487,12 @@ Clock arrival at the AXI ports
 
 The six slices are balanced so that the AXI port registers of every slice
 see the core clock at one arrival time per corner, counted from the ``clk``
-port of ``ce_top``. The AXI port budgets count from this arrival, so you must
-deliver the clock to each L2 slice's AXI registers with the same arrival.
-The SDC of the top carries it as the boundary latency of the AXI ports.
+port of ``ce_top``. The table gives that arrival for information. The AXI port
+budgets count from the reference register of ``clk`` (Port budgets), which
+sees the clock about 9 to 16 ps before the AXI port registers at SS. An L2
+slice clocked at the AXI port registers' arrival launches its read data up to
+16 ps later than sign-off timed it, more than the worst setup slack from the
+top's inputs in flat timing at SS, +10.3 ps (run flat-3).
 
 .. list-table:: Clock arrival at the AXI port registers, mean over each slice's port registers
    :header-rows: 1
@@ -536,7 +541,8 @@ measured the arrival again on the ECO'd layouts, now with the slices' port
 nets joined into the top's parasitics (run flat-3), so that the wire of each
 slice's clock port counts: the means lie 1.1 to 2.4 ps later than in clean-2,
 and within 0.1 ps of the frozen design measured the same way (run clean-3).
-You can print
+As for the frozen design, the port budgets count from the reference register
+and the table is for information. You can print
 this table from ``build/measure_eco/boundary_clock`` with
 ``scripts/handoff_clock_table.py``.
 
@@ -593,33 +599,41 @@ Port budgets
      - ``clk``
      - 300 ps
      - 300 ps
-     - the clock arrival at the AXI port registers, above
+     - the reference register of ``clk``
    * - ``desc_*``, ``cpl_*``
      - ``clk``
      - 400 ps
      - 400 ps
-     - the clock arrival at the port stages at the spine's west end
+     - the reference register of ``clk``
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 2.0 ns
      - 2.0 ns
-     - the ``ring_clk`` port
+     - the reference register of ``ring_clk``
    * - ``scan_in``, ``scan_out``
      - ``scan_clk``
      - 2.0 ns
      - 2.0 ns
-     - the clock arrival at the chains' ends, in ``scan_shift``; in ``func``
-       the core chains take 250 ps in and 400 ps out on ``clk`` and the ring
-       chain 2.0 ns on ``ring_clk``
+     - the reference registers of ``scan_core_clk`` and ``scan_ring_clk``, in
+       ``scan_shift``; in ``func`` the core chains take 250 ps in and 400 ps
+       out on ``clk`` and the ring chain 2.0 ns on ``ring_clk``
 
-In each mode and corner the budgets of a clock count from one reference
+In each mode and corner every budget of a clock counts from one reference
 register: the top's own register whose clock arrival lies nearest the mean
-arrival of the top's own registers, with the slices' registers left out. The
+arrival of the top's own registers, with the slices' registers left out. Each
+hand-off SDC names its pin in every port delay (Reference pins of the hand-off
+SDCs), and no SDC sets a clock latency, so sign-off, flat timing and the
+hand-off SDCs all time from that register. You must deliver ``clk`` to the L2
+slices and to the front end, and ``ring_clk`` to the front end, with the
+arrival of the reference register of that clock. In ``func`` the reference of
+``clk`` sees the clock about 732.1, 568.0 and 473.9 ps after the ``clk`` port
+at SS, TT and FF, the mean of the top's own registers (run clean-3). Your
+timer takes the arrival of each reference from the top's netlist and SPEF. The
 sign-off of the top and the flat timing of both levels pick it by that rule
 from the same parasitics, those of sign-off's extraction. Picked from the
-flow's parasitics instead, the two runs had chosen different registers 2.6
-ps apart at SS and 6.3 ps at FF, because several hundred registers lie
-within half a picosecond of the mean (run margins-1).
+flow's parasitics instead, the two runs had chosen different registers 2.6 ps
+apart at SS and 6.3 ps at FF, because several hundred registers lie within
+half a picosecond of the mean (run margins-1).
 
 Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output
 with a 5 fF load. ``rst_n`` and ``ring_rst_n`` are asynchronous and are
@@ -678,6 +692,12 @@ for at least its minimum length.
      - 16 ``ring_clk`` cycles
      - ``ring_in_ready`` rises within 24 ``ring_clk`` cycles
 
+If a write to ``ENABLE`` or ``TABLE_BASE`` is passing the top node when
+``rst_n`` rises, the load of the core copies waits for its byte 7, and the
+bound of ``desc_ready`` counts from that byte. When ``ring_rst_n`` rises
+later than ``rst_n``, the bound counts from 24 ``ring_clk`` cycles after
+``ring_rst_n`` rises.
+
 The L2 slices must take the same core reset as the engine, because a core
 reset ends the engine's outstanding AXI transactions without their
 responses. A ring reset alone loses every frame on the ring and resets the
@@ -729,10 +749,10 @@ write again.
      - 0x00 0x00 0x00 0x00 0x10
      - 0x00 0x00 0x00 0x00 0x10
 
-Set the invalidate bit on the first descriptor after every change of
-``TABLE_BASE``, and after the other engine or software has rewritten a table
-that this engine may hold in its cache. Without it an expand can use a stale
-entry and write wrong lines with good status.
+Set the invalidate bit on the first descriptor that is not rejected after
+every change of ``TABLE_BASE``, and after the other engine or software has
+rewritten a table that this engine may hold in its cache. Without it an expand
+can use a stale entry and write wrong lines with good status.
 
 The slices' ``ERR_STATUS`` (hops 1 to 6, register 0) records which kind of
 tile error each slice has seen, and ``TILES_COMPRESSED`` and

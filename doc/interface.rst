@@ -37,6 +37,10 @@ domain and distributes it to the slices as a synchronous reset, so the
 slices' ``rst_n`` and ``ring_rst_n`` pins are synchronous to ``clk`` and
 ``ring_clk``.
 
+You may stop ``clk`` only while ``STATUS`` bits 1 and 2 are 0, and you send
+no descriptor and no ring write while it is stopped. Ring reads are then
+answered from the copies.
+
 .. list-table:: Reset lengths at the top's ports
    :header-rows: 1
 
@@ -60,16 +64,21 @@ Core reset alone
 
 All tiles, descriptors and completions in flight are dropped, and the AXI
 managers forget every outstanding transaction. The L2 slices share the core
-reset, so their outstanding transactions end too. The reset reaches the
-logic through a two-stage synchronizer, so the logic enters reset in the
-third ``clk`` cycle after ``rst_n`` falls. A descriptor or completion that
-moves in the first two cycles is dropped with the rest. ``desc_ready`` and
-``cpl_valid`` are low from the third cycle of the reset until the core copies
-of ``ENABLE`` and
-``TABLE_BASE`` have been loaded again from the ring side, which takes at most
-64 ``clk`` cycles after ``rst_n`` rises plus 8 ``ring_clk`` cycles. Every slice
-gate is open during the reset. Ring traffic goes on, and a write to a core
-register during the reset is answered as not taken (status 2).
+reset, so their outstanding transactions end too. The reset reaches the top's
+units through a two-stage synchronizer, in the third ``clk`` cycle after
+``rst_n`` falls. A descriptor or completion that moves in the first two cycles
+is dropped with the rest. Slice N enters the reset N + 1 cycles after the
+top's units, in the (N + 4)th ``clk`` cycle after ``rst_n`` falls, and leaves
+it N + 1 cycles after them. Its AXI VALIDs are low from the (N + 5)th cycle.
+``desc_ready`` and ``cpl_valid`` are low from the third cycle of the reset
+until the core copies of ``ENABLE`` and ``TABLE_BASE`` have been loaded again
+from the ring side, which takes at most 64 ``clk`` cycles after ``rst_n``
+rises plus 8 ``ring_clk`` cycles. If a write to ``ENABLE`` or ``TABLE_BASE``
+is passing the top node then, the load waits for its byte 7, and the bound
+counts from that byte. When ``ring_rst_n`` rises later than ``rst_n``, the
+bound counts from 24 ``ring_clk`` cycles after ``ring_rst_n`` rises. Every
+slice gate is open during the reset. Ring traffic goes on, and a write to a
+core register during the reset is answered as not taken (status 2).
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -383,9 +392,14 @@ table accesses ID 1.
      - 64 beats
      - 64 bytes, every strobe high
 
+A slice issues its data reads in tile order. Its compress drains go out in
+tile order and its expand writes in tile order, but a compress drain and an
+expand write burst may go out in either order.
+
 A response of SLVERR or DECERR on any beat of a read marks the tile with
-status 2, and on a write response with status 3. The tile still completes
-every beat of its bursts. The data written by a tile that failed a read is
+status 2, and on a write response with status 3. The tile completes every
+beat of the bursts that it has issued. An expand tile whose table read fails
+issues no data burst. The data written by a tile that failed a read is
 undefined.
 
 The slice holds read data back with ``axi_rready`` for an expand tile, whose
@@ -434,7 +448,8 @@ are both 1.
      - 0 compress, 1 expand, 2 and 3 rejected
    * - 2
      - fence
-     - 1 waits until every earlier descriptor has completed
+     - 1 makes no memory access until every earlier descriptor has had the
+       last write response of its tiles
    * - 3
      - invalidate
      - 1 empties the size-table cache of every slice first
@@ -472,7 +487,9 @@ A descriptor is rejected, with no memory access and a completion of status 5,
 when its opcode is 2 or 3, a reserved bit is 1, N is 0 or above 4096, or S+N
 or D+N is above 2^28. It is rejected with status 4 when its source and
 destination ranges overlap, that is when S < D+N and D < S+N, except for a
-compress with S = D, which compresses each tile in place.
+compress with S = D, which compresses each tile in place. A descriptor with a
+format error is rejected with status 5 even when its ranges overlap. The
+invalidate bit of a rejected descriptor has no effect.
 
 Completion
 ----------
@@ -518,6 +535,8 @@ while ``cpl_valid`` is 1 and ``cpl_ready`` is 0.
      - source and destination ranges overlap; no memory access
    * - 5
      - descriptor format error; no memory access
+
+A tile with both a read error and a write error reports status 3.
 
 A tile's packed beats are ceil(L/64) for a packed length of L bytes, the
 write burst of a compress tile or the read burst of an expand tile. A tile
@@ -647,20 +666,27 @@ bytes. After a ring reset the first byte taken is byte 0 of a frame.
      - 3
      - no such register, or a write to a read-only register
 
+The front end sends requests only: kind 0 or 1, status 0, bits 7:4 zero.
+
 A node takes a frame whose hops byte is 0. It forwards the frame with hops
 255, changes the command to the response with its status, and on a read
-replaces the data bytes with the register's value. A frame with hops 255 is
+replaces the data bytes with the register's value. A read takes the register's
+value when its command byte passes the node. A frame with hops 255 is
 forwarded unchanged, and any other frame is forwarded with hops decreased by
 one. A frame that reaches ``ring_out`` with a request kind was not taken by
-any node. A write takes effect after byte 7 has passed the node, and only
-when its status is 1. Data bits that a register does not hold are ignored on
-a write and read as 0.
+any node. A write takes effect after byte 7 has passed the node, and only when
+its status is 1. Data bits that a register does not hold are ignored on a
+write and read as 0. A read answered with status 3 returns zero data.
 
 Core registers are read from their ring-side copy, which follows the core
-value within 16 ``ring_clk`` cycles while the core clock runs. A write to a
-core register crosses to the core by a handshake, and ``ring_wake`` keeps the
-slice's clock gate open until it is done. A second write to the same node
-while a crossing is pending is answered with status 2 and has no effect.
+value within 16 ``ring_clk`` cycles while the core clock runs. During a core
+reset the copies keep their last values, and they take the cleared values
+within 16 ``ring_clk`` cycles after ``rst_n`` rises. A write to a core
+register crosses to the core by a handshake, and ``ring_wake`` keeps the
+slice's clock gate open until it is done. A write's crossing completes within
+16 ``ring_clk`` cycles after its byte 7 while the core is out of reset and
+``clk`` runs. A second write to the same node while a crossing is pending is
+answered with status 2 and has no effect.
 
 Top registers (hops 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -704,7 +730,8 @@ Each descriptor takes the core copies of ``ENABLE`` and ``TABLE_BASE`` in the
 cycle after it is taken, and all its tiles use that copy. A write to ``ENABLE`` or
 ``TABLE_BASE`` therefore applies to the descriptors taken after its crossing
 has completed. The front end sets the invalidate bit on the first descriptor
-after a change of ``TABLE_BASE``.
+that is not rejected after a change of ``TABLE_BASE``. A write to ``ENABLE``
+or ``TABLE_BASE`` is answered with status 2 while ``STATUS`` bit 0 is 1.
 
 Slice registers (hops 1 to 6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,13 +756,15 @@ Slice registers (hops 1 to 6)
      - read
      - 31:0
      - 0
-     - compress tiles done since the last core reset, wrapping
+     - compress tiles finished since the last core reset, whatever their
+       status, wrapping
    * - 2
      - ``TILES_EXPANDED``
      - read
      - 31:0
      - 0
-     - expand tiles done since the last core reset, wrapping
+     - expand tiles finished since the last core reset, whatever their
+       status, wrapping
 
 The counters and ``ERR_STATUS`` are core registers, cleared by the core reset.
 
@@ -896,7 +925,9 @@ timing that makes a look-up and a write meet.
        and reads its data only after the compress's last write response, so
        it expands what the compress wrote
    * - a table write and a miss read
-     - the miss read waits until the slice has no table write outstanding
+     - the miss read of a tile follows the response of that tile's table
+       write, as the row on a compress of T and an expand of T gives.
+       Against table writes of other tiles the order is free.
    * - the invalidate bit
      - applied in every slice after the slice's earlier commands have
        finished, before any later tile looks up an entry

@@ -193,11 +193,13 @@ slice gate is open. A ready output of a gated block is 0 while its gate is
 closed, so no handshake ever completes against a stopped clock.
 
 The trunk and the six slice trees are balanced so that the AXI port registers
-of every slice see the clock at one arrival time per corner (review S1). That
-arrival is the boundary latency of the AXI ports in the SDC, and the chip team
-must deliver the L2 slice's clock with the same arrival. The values are tabled
-in *Hessonite-CE integration notes*. Port budgets count from the mean clock
-arrival at the port registers.
+of every slice see the clock at one arrival time per corner (review S1).
+Every budget of a clock at the top's ports counts from the reference register
+of the mode and corner, the top's own register nearest the mean arrival of
+the top's own registers, and no SDC sets a clock latency. The chip team must
+deliver the clock of the L2 slices and of the front end with that register's
+arrival. *Hessonite-CE integration notes* tables the register per corner with
+its pin, and the AXI port registers' arrival for information.
 
 The ring clock tree is ungated. It is small, runs at 200 MHz, and the ring
 must answer at idle.
@@ -426,8 +428,10 @@ entry as it was, and its old tag decides hit or miss. The ECO'd release, with
 the bypass of section ECO, returns the entry as the write leaves it.
 *Hessonite-CE interface*, section Where requests meet, gives the outcome of
 each case in both releases. A fill from a table read that returned an error
-is never written. A miss read waits until the slice has no table write
-outstanding. The tags and valid bits are 832 flip-flops.
+is never written. The miss read of a tile follows the response of that
+tile's table write, because the look-up waits until an earlier compress of
+the tile has retired. Against table writes of other tiles the order is free.
+The tags and valid bits are 832 flip-flops.
 
 Tile buffer
 ~~~~~~~~~~~
@@ -610,8 +614,9 @@ The top's ports have the external delays of the specification: 300 ps for
 AXI, 400 ps for the descriptor and completion streams, and 2.0 ns of the
 5 ns ring period. Each of these ports is registered next to its pin. The
 slice's budgets below are what its SDC gives as input and output delay. They
-count from the mean clock arrival at the slice's port registers, and flat
-timing with extracted parasitics must close across both levels with them.
+count from the slice's register nearest the mean clock arrival of the slice's
+registers, and flat timing with extracted parasitics must close across both
+levels with them.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -650,7 +655,7 @@ timing with extracted parasitics must close across both levels with them.
      - ``clk``
      - 
      - 540 ps
-     - leaves 200 ps of the 740 ps crossing bound to the top's synchronizer
+     - leaves the slice 200 ps of the 740 ps crossing bound
    * - ``scan_in``, ``scan_out`` of chains 0 to 14
      - ``clk``
      - 400 ps
@@ -768,15 +773,17 @@ design.
 Ordering
 --------
 
-Each slice runs its tiles in the order it received them. Tiles of one
-descriptor run in several slices at once, and tiles of different descriptors
-overlap, so their memory accesses are not ordered against each other. If you
-need two descriptors that touch the same memory to run in order, set the
-fence bit on the later one. Every access to a compressed tile goes to the
-slice that its T picks, so within that slice ``tile_ctrl`` orders an expand
-behind an earlier compress of the same tile (review R3). The cases in which
-requests meet on one address or resource, and their outcomes, are listed in
-*Hessonite-CE interface*, section Where requests meet.
+Each slice issues its tiles' data reads and reports its tiles in the order it
+received them, and *Hessonite-CE interface*, section AXI, gives the order of
+its write bursts. Tiles of one descriptor run in several slices at once, and
+tiles of different descriptors overlap, so their memory accesses are not
+ordered against each other. If you need two descriptors that touch the same
+memory to run in order, set the fence bit on the later one. Every access to a
+compressed tile goes to the slice that its T picks, so within that slice
+``tile_ctrl`` orders an expand behind an earlier compress of the same tile
+(review R3). The cases in which requests meet on one address or resource, and
+their outcomes, are listed in *Hessonite-CE interface*, section Where requests
+meet.
 
 A descriptor whose source and destination ranges overlap is rejected with
 status 4 before any memory access, because an expand in place would overwrite
@@ -915,9 +922,10 @@ are release 1.0.1's, set in the grade's settings rather than sized from its
 synthesis, and ``scripts/dropin_check.py`` compares each level's outline,
 pins, pin order and slice or SRAM places with release 1.0.1's layout.
 
-Two things do change for chip integration. The clock arrival at the AXI
-port registers is the grade's own, so the chip's L2 clock must be built to
-the grade's table in *Hessonite-CE integration notes*, not release 1.0.1's.
+Two things do change for chip integration. The reference register of each
+mode and corner and its arrival are the grade's own, so the chip's clock to
+the L2 slices and the front end must be built to the grade's reference in
+*Hessonite-CE integration notes*, not release 1.0.1's.
 The scan chains keep their number and lengths, but their order is the
 grade's own, so the grade's test patterns come from its own chain lists.
 
@@ -946,10 +954,10 @@ The slice's register paths had 15 ps to spare at 0.740 ns, so the 50 ps that
 the grade takes must come from the implementation. Run grade-1 timed release
 1.0.1's layouts at 0.690 ns and found three kinds of failing path:
 
-- Port paths at the top, which count from the mean clock arrival of the
-  top's registers and get no common-path credit. About 780 ps of clock
-  insertion at SS puts 60 ps of derate on each AXI path and 73 ps on each
-  descriptor and completion path. The descriptor inputs' window between
+- Port paths at the top, which count from the top's register nearest the
+  mean clock arrival of its registers and get no common-path credit. About
+  780 ps of clock insertion at SS puts 60 ps of derate on each AXI path and
+  73 ps on each descriptor and completion path. The descriptor inputs' window between
   setup at SS and hold at FF is then below zero, so no data-path change can
   close them.
 - Port paths in the slice, above all ``axi_wready``, which arrives 380 ps
@@ -983,8 +991,8 @@ balanced to that arrival.
   Each tap's registers are then brought to its slice's pin arrival plus the
   slice's insertion, read from the view at the pin's slew. The top's own
   registers, the descriptor and completion port stages and the gate-enable
-  registers among them, thus sit near the slices' registers, and their mean
-  is the reference of the port budgets.
+  registers among them, thus sit near the slices' registers, and the one
+  nearest their mean is the reference of the port budgets.
 - Trunk nets are named apart from their buffers, so that the internal nodes
   of a SPEF file resolve, and they are held from the repairs.
 
