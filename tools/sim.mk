@@ -1,6 +1,6 @@
 # Unit benches in the simulator
 
-UNIT_BENCHES := compress_path_tb fill_expander_tb ce_slice_tb ring_tb top_spine_tb
+UNIT_BENCHES := compress_path_tb fill_expander_tb ce_slice_tb ring_tb top_spine_tb tile_order_tb
 UNIT_SEED    ?= 1
 UNIT_DIR     := build/unit
 
