@@ -769,7 +769,6 @@ module tile_ctrl
   logic             hand_expand;
   logic [1:0]       hand_kind;
   logic             write_open;
-  logic             bypassed;
   logic             direct_next;
   logic             direct_take;
   logic             queue_take;
@@ -781,12 +780,11 @@ module tile_ctrl
   assign hand_expand = hand_pending && hand_kind == KIND_EXPAND && !no_access[hand_ptr];
 
   // Open the write port to the next expand burst
-  // At most one expand overtakes a waiting drain, and never one that has started.
-  // Keep it shut in a cycle that loads a write unit, since a hand-over would replace the unit before
-  // the AXI port takes it.
+  // It stays shut in a cycle that loads a write unit, since a hand-over would replace the unit before
+  // the AXI port takes it. An expand thus goes ahead only of drains reported while its hand-over
+  // waits, and never of one that has started.
   assign write_open = !unit_valid && !early_drain && !direct_next && !direct_take && !queue_take
-                      && (!write_busy || (write_expand && write_count >= HAND_POINT))
-                      && (!queue_nonempty || !bypassed);
+                      && (!write_busy || (write_expand && write_count >= HAND_POINT));
 
   assign hand_accept = hand_request && expand_tile_ready;
   assign expand_tile_valid = hand_request;
@@ -836,7 +834,6 @@ module tile_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      bypassed <= 1'b0;
       queue_rd <= '0;
       queue_wr <= '0;
     end else begin
@@ -845,13 +842,10 @@ module tile_ctrl
       end
       if (hand_accept) begin
         request_valid <= 1'b1;
-        bypassed <= queue_nonempty;
       end else if (direct_take) begin
         request_valid <= 1'b1;
-        bypassed <= 1'b0;
       end else if (queue_take) begin
         request_valid <= 1'b1;
-        bypassed <= 1'b0;
         queue_rd <= queue_rd + 3'd1;
       end else if (unit_taken) begin
         request_valid <= 1'b0;
