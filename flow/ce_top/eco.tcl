@@ -18,3 +18,14 @@ set eco_rounds 1
 # within the setup margin has its hold buffers taken out and put back in SLVT.
 set eco_hold_rework_margin 8
 set eco_hold_dont_use {HB*_ASAP7_75t_L BUF*_ASAP7_75t_L}
+
+# The hold repair's steps leave some inputs with 12 ps of hold and none of
+# setup. Their hold buffers are then traded for the delay cells that share
+# each window between the two sides.
+set eco_balance_margin 8
+
+# The constraints pick the budgets' reference register on the extracted
+# wires, as sign-off does. Picked on the bare netlist, it read the
+# descriptor inputs 5 ps better in setup and 5 ps worse in hold than
+# sign-off.
+set eco_parasitics_first 1

@@ -93,6 +93,11 @@ set cts_hold_margin 10
 set repair_corners {SS FF}
 
 # Routing
+# Extraction counts the vias' resistance, as sign-off's does. Without it the
+# top's clock reads earlier than at sign-off, and the mean of its registers
+# moves against the descriptor inputs' capture registers, so the last repair
+# judged the inputs' windows up to 10 ps off.
+set extract_cut_resistance 1
 set route_setup_margin 5
 set route_hold_margin 5
 set fill_cells {}

@@ -7,11 +7,18 @@ set_thread_count $::env(THREADS)
 
 open_stage 6_final [repair_corners]
 set ::clock_tree_built 1
+
+# The budgets count from the register nearest the mean clock arrival, which
+# the constraints pick on the wires that the session holds when they are
+# read. A level that asks for it reads the extracted wires first, as sign-off
+# does, so that the repair times the ports from sign-off's register.
+set parasitics_first [expr {[info exists eco_parasitics_first] && $eco_parasitics_first}]
+if {$parasitics_first} { read_parasitics $build_dir/6_final.spef }
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $layout_dont_use
-read_parasitics $build_dir/6_final.spef
+if {!$parasitics_first} { read_parasitics $build_dir/6_final.spef }
 report_stage 6_final_before_eco
 
 # Take out the fill and decap cells, which leave no room for new cells
@@ -163,6 +170,74 @@ proc mend_hold_at_endpoints {margin cells} {
   }
   puts "eco: $mended delay cells put on hold paths short of hold, $left left without setup to pay"
   return $mended
+}
+
+# Hold buffers come in coarse steps, so an input with a narrow window between
+# setup at SS and hold at FF can end with one side short and the other with
+# room to spare. Where a level asks for it, each delay cell on a path within
+# the margin on either side, hold buffers and port buffers alike, is tried in
+# the other delay cells, and the one that leaves the endpoint's smaller slack
+# largest is kept, as long as no other endpoint falls below that.
+proc endpoint_balance {pin} {
+  return [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+}
+
+proc balance_hold_buffers {margin} {
+  set endpoints {}
+  foreach delay {max min} {
+    foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+      set points [get_property $path points]
+      set buffers {}
+      foreach point $points {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} { continue }
+        if {[string match HB* [get_property $cell ref_name]]} { lappend buffers $cell }
+      }
+      set endpoint [get_property [lindex $points end] pin]
+      if {[llength $buffers] && ![get_property $endpoint is_port]} {
+        dict set endpoints [get_full_name $endpoint] $buffers
+      }
+    }
+  }
+  set changed 0
+  dict for {name buffers} $endpoints {
+    set endpoint [get_pins $name]
+    foreach cell $buffers {
+      set original [get_property $cell ref_name]
+      set best $original
+      set best_balance [endpoint_balance $endpoint]
+      set setup_floor [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_floor [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      foreach equivalent [sta::find_equiv_cells [lindex [get_lib_cells */$original] 0]] {
+        set candidate [$equivalent name]
+        if {$candidate eq $original || ![string match HB* $candidate]} { continue }
+        set barred 0
+        foreach pattern $::layout_dont_use {
+          if {[string match $pattern $candidate]} { set barred 1 }
+        }
+        if {$barred} { continue }
+        replace_cell $cell $candidate
+        set balance [endpoint_balance $endpoint]
+        if {$balance > $best_balance
+            && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($setup_floor, $balance)
+            && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= min($hold_floor, $balance)} {
+          set best $candidate
+          set best_balance $balance
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $original} { incr changed }
+    }
+  }
+  puts "eco: [dict size $endpoints] endpoints within $margin ps on either side, $changed delay cells changed"
+  return $changed
+}
+
+if {[info exists eco_balance_margin]} {
+  balance_hold_buffers $eco_balance_margin
+  puts [format "eco: after balancing setup %.1f ps and hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 if {[info exists eco_hold_mend_cells]} {

@@ -16,11 +16,16 @@ if {$::env(BLOCK_VIEW_DIR) ne ""} { set block_views $::env(BLOCK_VIEW_DIR) }
 read_kit [repair_corners]
 read_db $frozen_build/$frozen_stage.odb
 set ::clock_tree_built 1
+
+# A level whose budgets' reference register must be picked on the extracted
+# wires, as in its ECO stage, reads them ahead of the constraints
+set parasitics_first [expr {[info exists bypass_parasitics_first] && $bypass_parasitics_first}]
+if {$parasitics_first} { read_parasitics $frozen_build/$frozen_stage.spef }
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use $layout_dont_use
-read_parasitics $frozen_build/$frozen_stage.spef
+if {!$parasitics_first} { read_parasitics $frozen_build/$frozen_stage.spef }
 report_stage ${frozen_stage}_frozen
 set block [ord::get_db_block]
 
@@ -531,8 +536,7 @@ if {!$change} {
 # Write the database before extraction, which drops the router's patches
 save_stage $stage
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage.spef
+extract_layout $stage
 read_parasitics $build_dir/$stage.spef
 report_stage $stage
 
