@@ -444,7 +444,7 @@ What the ECO may change
    * - ``u_size_table.codes_q[127:0]``, ``u_size_table.result_hit_q``
      - the logic in front of each D pin is replaced by that of a synthesis
        of the patched RTL, the registers being matched by name
-   * - ``u_size_table._05040_`` (``INVxp67``), the only cell in front of
+   * - ``u_size_table._04955_`` (``INVxp33``), the only cell in front of
        ``result_hit_q`` in the frozen layout
      - removed, because the new hit logic takes its place. The D pins of
        ``codes_q`` take the bank outputs with no cell between.
@@ -491,7 +491,7 @@ ECO'd slice.
    netlist for sign-off.
 #. Read the frozen routed database (``build/ce_slice/6_eco.odb``) with its
    parasitics.
-#. Remove ``u_size_table._05040_``, insert the cells that the synthesis
+#. Remove ``u_size_table._04955_``, insert the cells that the synthesis
    netlist has in front of the changed registers and no other logic uses, and
    connect them to the existing nets at their edge.
 #. Take out the fill and decap cells and place the new cells beside the
@@ -527,7 +527,7 @@ The table keeps ports, pins, pin order, outline, clock tree and placement.
 Its ``except`` list names the cells that the stage may take out or move,
 each with its reason:
 
-* ``u_size_table._05040_``, removed because the new hit logic replaces it,
+* ``u_size_table._04955_``, removed because the new hit logic replaces it,
 * ``FILLER_*``, the fill and decap cells, which the stage takes out and puts
   back,
 * each resized write-data inverter that legalization moves, by name once the
@@ -551,7 +551,7 @@ each with its reason:
    * - ``cells_removed``
      - slice
      - 1
-     - ``u_size_table._05040_`` alone.
+     - ``u_size_table._04955_`` alone.
    * - ``cells_resized``
      - slice
      - 50

@@ -157,8 +157,8 @@ to_ns = "load_end_ns"
 [frozen]
 start = "build/ce_slice/6_eco.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_size_table._05040_"]
-reason = "u_size_table._05040_ was the only cell in front of result_hit_q, and the new hit logic takes its place."
+except = ["u_size_table._04955_"]
+reason = "u_size_table._04955_ was the only cell in front of result_hit_q, and the new hit logic takes its place."
 
 # Bounds of the ECO plan
 [[goal]]
