@@ -29,3 +29,11 @@ set eco_balance_margin 8
 # descriptor inputs 5 ps better in setup and 5 ps worse in hold than
 # sign-off.
 set eco_parasitics_first 1
+
+# Placement takes the ring's output stage about 250 um from the leaf buffer
+# of the ring scan enable that it was clustered on, which sign-off then reads
+# at 0.47 ns of slew against 0.32 ns. On a held net above 250 ps, sinks
+# that far get a buffer of their own.
+set eco_scan_enable_reach 60
+set eco_scan_enable_slew 250
+set eco_scan_enable_buffer BUFx4_ASAP7_75t_L

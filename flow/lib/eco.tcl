@@ -240,6 +240,89 @@ if {[info exists eco_balance_margin]} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# The ring branch of the scan enable is held from the repairs, so none of
+# them sees a flop that placement took far from its leaf buffer. Where a
+# level asks for it, a held scan enable net whose slew at a sink passes the
+# limit gets buffers among its sinks beyond the reach from its driver, one
+# for each group of sinks within the reach of each other.
+proc split_held_scan_enable {reach slew_limit cell} {
+  set split 0
+  foreach net [get_nets -quiet scan_enable*] {
+    set db_net [sta::sta_to_db_net $net]
+    if {![$db_net isDoNotTouch]} { continue }
+    set driver ""
+    set sinks {}
+    set worst_slew 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set place [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $place
+      } elseif {![[$iterm getInst] isDoNotTouch]} {
+        lappend sinks [list $pin {*}$place]
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst_slew <= $slew_limit} { continue }
+    lassign $driver driver_x driver_y
+    set far {}
+    foreach sink $sinks {
+      lassign $sink pin x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $sink }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink pin x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} { lappend group $sink } else { lappend rest $sink }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set count [llength $group]
+      set center_x [expr {$sum_x / $count}]
+      set center_y [expr {$sum_y / $count}]
+
+      # Drive the group from its center, and repeat the wire back to the
+      # driver at most the reach apart
+      set hops [expr {int(ceil((abs($center_x - $driver_x) + abs($center_y - $driver_y)) / $reach))}]
+      set loads [lmap sink $group {lindex $sink 0}]
+      set chain {}
+      $db_net setDoNotTouch 0
+      for {set hop $hops} {$hop >= 1} {incr hop -1} {
+        set fraction [expr {double($hop) / $hops}]
+        set x [expr {$driver_x + $fraction * ($center_x - $driver_x)}]
+        set y [expr {$driver_y + $fraction * ($center_y - $driver_y)}]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+                      -buffer_name scan_enable_far -net_name scan_enable_far_net]
+        if {[catch {sta::sta_to_db_inst $buffer} db_buffer]} { set db_buffer $buffer }
+        lappend chain $db_buffer
+        set loads [list [sta::db_to_sta_pin [$db_buffer findITerm A]]]
+      }
+      foreach db_buffer $chain {
+        $db_buffer setDoNotTouch 1
+        [[$db_buffer findITerm Y] getNet] setDoNotTouch 1
+      }
+      $db_net setDoNotTouch 1
+      puts [format "eco: %s, slew %.0f ps, %d sinks beyond %s um on %d buffers of their own" \
+        [get_full_name $net] $worst_slew $count $reach $hops]
+      incr split
+    }
+  }
+  return $split
+}
+
+if {[info exists eco_scan_enable_reach]} {
+  split_held_scan_enable $eco_scan_enable_reach $eco_scan_enable_slew $eco_scan_enable_buffer
+}
+
 if {[info exists eco_hold_mend_cells]} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     if {[mend_hold_at_endpoints $eco_hold_margin $eco_hold_mend_cells] == 0} { break }
