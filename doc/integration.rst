@@ -18,6 +18,11 @@ size-table bypass ECO (*Hessonite-CE ECO plan*). ``make handoff`` collects
 each release into a folder of its own, ``build/handoff/frozen`` and
 ``build/handoff/eco``, with the same file names in both.
 
+The views, tables and figures in these notes are those of release 1.0.1's
+layouts, each with the run that made it. The layouts with the mended tile
+control (run clean-5) are signed off but have no hand-off yet, and their
+clock arrivals, reference registers and Liberty arcs are their own.
+
 .. list-table:: Files of one release
    :header-rows: 1
 
