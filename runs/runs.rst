@@ -343,6 +343,16 @@ the record of each clean run gives the MD5 sums of the four final DEFs, as
      - 
      - 
      - 
+   * - `clean-5 <clean-5.rst>`_
+     - both, frozen and ECO'd, with the mended tile control
+     - make signoff from a clean checkout, with the failed steps run again
+       after their fixes: PASS at all four levels; no release run
+     - +7.0 ps (top), +18.2 ps (ECO'd slice)
+     - 0
+     - +4.8 ps
+     - 0
+     - 0
+     - 12,112 and 5,529 um2 of cells
 
 Open items
 ----------
