@@ -88,7 +88,8 @@ again from its ECO stage (``make BLOCK=ce_top eco gds views``, ``make
 eco-top``, ``make eco-top-unchanged`` and the top's equivalence), and the
 two tops ran whole side by side. The measurements ran beside and after
 them: every one on the ECO'd design, and on the frozen design all but flat
-timing, the clock arrival across the boundary and idle power. The slice's
+timing, the clock arrival across the boundary and idle power, which ran
+later in the same clone (below). The slice's
 layouts did not change: the top's changes are settings of the top's own.
 
 .. code-block:: text
@@ -112,6 +113,28 @@ minutes in, when two flat sessions and the idle-power session of the
 measurements ran beside both tops and the machine's 47 GB ran out; it was
 started again with the measurements stopped, and they ran once memory
 allowed.
+
+The frozen design's last measurements
+-------------------------------------
+
+``make SIGNOFF_DESIGN=frozen flat-timing boundary-clock idle-power`` ran
+in the same clone at 5550733, on the frozen layouts above and their
+sign-off parasitics, alone on the machine. It exited 0 in 49 minutes.
+
+.. code-block:: text
+
+   flat_timing: func_SS setup WNS 7.0 ps, TNS 0.0 ps, hold WNS 16.4 ps, TNS 0.0 ps, 253845 endpoints
+   flat_timing: func_FF setup WNS 130.5 ps, TNS 0.0 ps, hold WNS 4.8 ps, TNS 0.0 ps, 253845 endpoints
+   flat_timing: scan_shift_SS setup WNS 228.1 ps, TNS 0.0 ps, hold WNS 22.4 ps, TNS 0.0 ps, 253845 endpoints
+   flat_timing: scan_shift_FF setup WNS 435.1 ps, TNS 0.0 ps, hold WNS 8.2 ps, TNS 0.0 ps, 253845 endpoints
+   boundary_clock: func_SS top registers on clk: 5887 registers, mean 764.1 ps, 737.4 to 792.0 ps
+   boundary_clock: func_SS u_slice2 AXI port registers: 1214 registers, mean 785.0 ps, 772.0 to 797.9 ps, 20.9 ps after the mean of the top's registers
+   boundary_clock: func_SS u_slice4 AXI port registers: 1214 registers, mean 773.9 ps, 760.9 to 786.8 ps, 9.8 ps after the mean of the top's registers
+   idle_power: idle 7.087 mW against full load 327.932 mW, 2.2%, limit 15%: pass
+
+Each session passed. The frozen slice's worst setup in flat timing is
++7.9 ps (``u_slice1``), as in the ECO'd design; the frozen slices' port
+registers are clocked 0.1 ps earlier than the ECO'd ones at most.
 
 Figures
 -------
@@ -137,19 +160,19 @@ Figures
      - the same
    * - flat timing, ``func`` SS setup and FF hold
      - +9.7 ps, +8.1 ps
-     - not run
+     - +7.0 ps (top's inputs; slices +7.9 ps at worst), +4.8 ps
      - +7.0 ps (top's inputs; slices +7.9 ps at worst), +4.8 ps
    * - flat timing, ``scan_shift`` SS and FF
      - +245.6 ps setup, +8.5 ps hold
-     - not run
+     - +228.1 ps setup, +8.2 ps hold
      - +228.1 ps setup, +8.2 ps hold
    * - clock arrival at the AXI port registers, ``func`` SS, slice means
      - 741.0 to 748.4 ps
-     - not run
+     - 773.9 to 785.0 ps, 9.8 to 20.9 ps after the top's mean of 764.1 ps
      - 774.0 to 785.0 ps, 9.8 to 20.9 ps after the top's mean of 764.1 ps
    * - idle against full load, standard cells, TT
      - 2.0%
-     - not run
+     - 2.2% (7.087 against 327.932 mW)
      - 2.2% (7.091 against 328.029 mW)
    * - IR sums, VDD and VSS
      - 1.791%, 1.908%
@@ -184,8 +207,8 @@ What failed or went unchecked
 - The DRC deck ran on a sample of windows at each level, as sign-off draws
   them.
 - The frozen design's flat timing, clock arrival across the boundary and
-  idle power were not run: the run was stopped before them. The ECO'd
-  design's measurements all ran and passed.
+  idle power ran a day after the rest, in the same clone and on the same
+  layouts, with no other run beside them.
 - The top's SLVT share rose from 13.5% to 20.4%, within the 25% cap: its
   ECO stage puts hold buffers back in SLVT, and the descriptor inputs took
   more of them on this layout.
